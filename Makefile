@@ -1,0 +1,9 @@
+# Appenzell-DQRX build
+
+BUILD ?= build
+export BUILD
+
+.PHONY: all
+all: place
+
+include flow/*.mk

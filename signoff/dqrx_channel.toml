@@ -1,0 +1,71 @@
+# Channel partition sign-off
+include = "signoff/dqrx_channel.limits.toml"
+design = "designs/dqrx_channel.json"
+
+[files]
+synth = "build/dqrx_channel/1_synth.v"
+odb = "build/dqrx_channel/6_final.odb"
+gds = "build/dqrx_channel/6_final.gds"
+
+[[mode]]
+name = "high_rate"
+sdc = ["constraints/dqrx_channel/high_rate.sdc"]
+
+[[mode]]
+name = "low_rate"
+sdc = ["constraints/dqrx_channel/low_rate.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/dqrx_channel/scan_shift.sdc"]
+
+# PHY side: the top's 350 ps less the port-buffer band and the wire to the partition edge
+[[timing.port]]
+name = "phy_*"
+modes = ["high_rate", "low_rate"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# core side toward the registers beside the banks and the sequencer
+[[timing.port]]
+name = "atom_*"
+modes = ["high_rate", "low_rate"]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["high_rate", "low_rate"]
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "sts_*"
+modes = ["high_rate", "low_rate"]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "*"
+modes = ["high_rate", "low_rate"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"

@@ -1,0 +1,45 @@
+# Top-level sign-off
+include = "signoff/dqrx_top.limits.toml"
+design = "designs/dqrx_top.json"
+patience = 4
+
+[files]
+synth = "build/dqrx_top/1_synth.v"
+odb = "build/dqrx_top/6_final.odb"
+gds = "build/dqrx_top/6_final.gds"
+
+[[mode]]
+name = "high_rate"
+sdc = ["constraints/dqrx_top/high_rate.sdc"]
+
+[[mode]]
+name = "low_rate"
+sdc = ["constraints/dqrx_top/low_rate.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/dqrx_top/scan_shift.sdc"]
+
+[[macro]]
+name = "dqrx_channel"
+lef = "build/dqrx_channel/dqrx_channel.lef"
+gds = "build/dqrx_channel/6_final.gds"
+lib = { slow = "build/dqrx_channel/dqrx_channel_slow.lib", fast = "build/dqrx_channel/dqrx_channel_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
