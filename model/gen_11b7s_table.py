@@ -19,7 +19,8 @@ def table_lines():
     for value in range(model.VALUES):
         trits = model.encode_group(value)
         symbols = "".join(SYMBOL_CHARS[t] for t in trits)
-        lines.append(f"{value},{value:03x},{symbols},{''.join(str(t) for t in trits)}")
+        # Quote the symbols as literals, because a cell of dashes reads as a transition
+        lines.append(f"{value},{value:03x},``{symbols}``,{''.join(str(t) for t in trits)}")
     return lines
 
 

@@ -104,7 +104,7 @@ def test_table_file():
         value, hex_value, symbols, trits = row.split(",")
         assert int(value) == index and int(hex_value, 16) == index
         assert trits == np.base_repr(index, 3).zfill(7)
-        assert symbols == trits.translate(str.maketrans("012", "-0+"))
+        assert symbols == "``" + trits.translate(str.maketrans("012", "-0+")) + "``"
 
 
 # bubbles

@@ -19,12 +19,12 @@ sdc = ["constraints/dqrx_channel/low_rate.sdc"]
 name = "scan_shift"
 sdc = ["constraints/dqrx_channel/scan_shift.sdc"]
 
-# PHY side: the top's 350 ps less the port-buffer band and the wire to the partition edge
+# PHY side: the top's 350 ps plus the port-buffer band and the wire to the partition edge
 [[timing.port]]
 name = "phy_*"
 modes = ["high_rate", "low_rate"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.330]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

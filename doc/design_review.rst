@@ -1,0 +1,155 @@
+=====================
+Design review results
+=====================
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Every finding below came with a failing case, and
+each fix is part of the specification. A second review of the plan, after the
+first fixes, found five more cases, which are listed in the second table.
+
+Tests are named by their runs of the top-level testbench (``+test=NAME``).
+Runs marked *first full pass* belong to the first full flow run and have not
+been run yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With the bank write winning over the read, reads run at the write rate,
+       so with ``rr_ready`` low 1 cycle in 100 a backlog never drains and atoms
+       are dropped.
+     - serious
+     - The read wins. The write waits beside the bank and a read of a waiting
+       atom is served from there. The two-entry queue of this fix was later
+       replaced (second review, case 1).
+     - ``stall``, ``workload``
+   * - 2
+     - A stage clocked only on its input valid can never clear its own valid,
+       so the last word repeats, the 33rd atom of a burst stays in the gearbox
+       and the skid entry freezes.
+     - serious
+     - Valid, pointer, flush, skid-valid and handshake flops are ungated. A
+       gate opens on input valid, own valid or reset, and the gearbox and bank
+       gates include their residue and occupancy.
+     - ``bursts`` (32 and 64 words give exactly 33 and 66 atoms, no code
+       change over 2,000 idle cycles)
+   * - 3
+     - From an unknown start an ICG latches a stale enable during a
+       synchronous reset, so decode, adaptation, the FIFO write pointer and
+       the gearbox residue keep their start values.
+     - serious
+     - Every gate's enable contains its domain's reset, flush logic is
+       ungated, and the minimum reset length counts edges after the gate.
+     - ``resets``, four-state simulation (first full pass)
+   * - 4
+     - Half a WCLK_F period is 458.3 ps against the 458 ps bound, and an AND/OR
+       mux shortens every low phase by about 9 ps at SS.
+     - serious
+     - The rate mux is two matched NAND2 stages with no non-inverting cell
+       before its output, hand-instantiated and left alone by repair.
+     - 50-switch netlist simulation (first full pass), sign-off timing
+       (first full pass)
+   * - 5
+     - Freezing and then saving and restoring 64 store entries through one
+       port takes about 73 WCLK_F cycles against the limit of 64.
+     - serious
+     - The new rate's state is preloaded into the shadow registers before the
+       freeze, the live state is saved in one cycle and the store is written
+       after the switch.
+     - ``rate_switch``, 50-switch netlist simulation (first full pass)
+   * - 6
+     - Through the rate mux, test mux and two gates the code register path
+       reads about 440 ps from the clock port against a 350 ps budget.
+     - none
+     - Not a fault: budgets count from the mean clock arrival at the port
+       registers. The port registers of each clock are also placed on one
+       ungated branch.
+     - sign-off timing in all three modes (first full pass)
+   * - 7
+     - The kit's SRAM model charges every clock edge, so ten ungated macros
+       take about 34 mW at idle and can break the 15% idle ratio alone.
+     - serious
+     - Every SRAM clock pin has its own ICG, enabled by an access.
+     - idle-power measurement (first full pass)
+   * - 8
+     - Tap 5 on symbols 0 and 1 needs symbols 16 and 17 of the previous word,
+       which a three-decision history lacks.
+     - minor
+     - The history holds the last TAPS decisions.
+     - TAPS=5 model comparison (``scripts/run_taps5.sh``), ``adapt_model``
+   * - 9
+     - 14,197 of the 16,384 comparator patterns of a group (those with a
+       bubble) have no defined decode, so RTL and netlist may disagree.
+     - minor
+     - A bubble is a code error and is taken as level 0 for decoding and
+       adaptation.
+     - ``decode_errors``
+   * - 10
+     - A 100 ps core-clock skew from the gearbox to the banks needs about
+       12,700 hold buffers on the 2,112 bank inputs.
+     - minor
+     - The atom is re-registered beside the banks, and about 2,000 hold
+       buffers are budgeted at the top.
+     - fast-corner hold in sign-off timing, hold-buffer count in the run
+       record (first full pass)
+
+Second review
+=============
+
+Each case held for the plan as fixed by the first review. The fixes are now
+part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the banks nearly empty and ``rr_ready`` toggling, writes run at
+       half rate and the two-entry shared write queue loses an atom.
+     - serious
+     - Each bank has its own one-entry holding register, and both banks can
+       write in one cycle.
+     - ``stall``
+   * - 2
+     - Nothing realigned the 33-to-32 packing after a reset or a partial read.
+     - serious
+     - The read-start mark travels through the FIFO. The gearbox discards its
+       leftover bits at the mark, and after a flush discards words until the
+       next mark.
+     - ``partial_read``, ``resets``
+   * - 3
+     - A word-clock reset alone lost the trained codes, and the next rate
+       switch stored bad ones.
+     - serious
+     - After a word-clock reset the stored live state or baseline is reloaded
+       automatically, with adaptation frozen until then. The save register is
+       marked invalid and is never written to the store.
+     - ``wclk_reset_reload``
+   * - 4
+     - The top's IR budget left out the current that the partitions draw.
+     - serious
+     - The top's IR analysis carries each partition's full-load power at its
+       M6 supply connections, and the M7 straps are sized for the total.
+     - top IR analysis (first full pass)
+   * - 5
+     - Ungated wide port registers keep about a third of the flop clocking
+       running at idle.
+     - serious
+     - The code, atom, skid and read-return data registers sit behind ICGs on
+       the port branch. The specification budgets idle power by register
+       group.
+     - idle-power measurement (first full pass)
