@@ -271,7 +271,7 @@ def main():
 
     # build every case
     cases = [
-        adapt_case("adapt_taps2", 2, 0x444, args.words, 2),
+        adapt_case("adapt_taps2", 2, 0x547, args.words, 2),
         adapt_case("adapt_taps3", 3, 0x444, args.words, 3),
         adapt_case("adapt_taps5", 5, 0x0B5, args.words, 5),
         decode_case("decode_errors", DECODE_WORDS, 7),

@@ -5,7 +5,7 @@ package dqrx_pkg;
   // verilator lint_off UNUSEDPARAM
 
   // equalizer and code sizes
-  localparam int TAPS = 3;
+  localparam int TAPS = 2;
   localparam int NCODES = TAPS + 3;
   localparam int CODE_W = 8 * NCODES * 7;
 
