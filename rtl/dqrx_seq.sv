@@ -126,6 +126,7 @@ module dqrx_seq #(
   logic         rate_target;
   logic [1:0]   channel;
   logic [2:0]   pin;
+  logic [6:0]   pin_result;
   logic [1:0]   kind;
   logic         write_baseline;
   logic [63:0]  data;
@@ -170,6 +171,16 @@ module dqrx_seq #(
     endcase
     return merged;
   endfunction
+
+  // pick the found code of the current pin
+  always_comb begin
+    pin_result = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (pin == 3'(p)) begin
+        pin_result = result[7*p +: 7];
+      end
+    end
+  end
 
   // select the swept code's enable byte
   always_comb begin
@@ -579,7 +590,11 @@ module dqrx_seq #(
           log_word <= {log_byte, log_word[63:8]};
           if (hit) begin
             found[pin] <= 1'b1;
-            result[7*pin +: 7] <= code[6:0];
+            for (int p = 0; p < 8; p++) begin
+              if (pin == 3'(p)) begin
+                result[7*p +: 7] <= code[6:0];
+              end
+            end
           end
           if (pin == 3'd7) begin
             pin <= 3'd0;
@@ -650,7 +665,7 @@ module dqrx_seq #(
         end
 
         S_RESULT_DATA: begin
-          data <= put_field(store_rdata, kind, result[7*pin +: 7]) | {1'b1, 63'd0};
+          data <= put_field(store_rdata, kind, pin_result) | {1'b1, 63'd0};
           store_ce <= 1'b1;
           store_we <= 1'b1;
           state <= S_RESULT_WRITE;
