@@ -50,6 +50,24 @@ output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8.0
 
+# scan chains while idle in the functional modes
+[[timing.port]]
+name = "scan_*"
+modes = ["high_rate", "low_rate"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
+# PHY pins in shift: the top's port buffers are the load
+[[timing.port]]
+name = "phy_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]

@@ -24,7 +24,7 @@ sdc = ["constraints/dqrx_top/scan_shift.sdc"]
 name = "dqrx_channel"
 lef = "build/dqrx_channel/dqrx_channel.lef"
 gds = "build/dqrx_channel/6_final.gds"
-lib = { slow = "build/dqrx_channel/dqrx_channel_slow.lib", fast = "build/dqrx_channel/dqrx_channel_fast.lib" }
+lib = { slow = "build/dqrx_channel/dqrx_channel_SS.lib", typical = "build/dqrx_channel/dqrx_channel_TT.lib", fast = "build/dqrx_channel/dqrx_channel_FF.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -43,3 +43,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# scan chains in the functional modes: shift is off, so no data crosses them
+[[timing.port]]
+name = "scan_*"
+modes = ["high_rate", "low_rate"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0

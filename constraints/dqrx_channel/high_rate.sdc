@@ -1,0 +1,4 @@
+# Channel partition, high rate mode
+
+set mode high_rate
+source [file join [file dirname [info script]] channel.tcl]

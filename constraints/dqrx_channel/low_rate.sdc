@@ -1,0 +1,4 @@
+# Channel partition, low rate mode
+
+set mode low_rate
+source [file join [file dirname [info script]] channel.tcl]

@@ -1,0 +1,4 @@
+# Channel partition, scan shift mode
+
+set mode scan_shift
+source [file join [file dirname [info script]] channel.tcl]

@@ -1,0 +1,119 @@
+# Channel partition flow
+
+CHANNEL_DIR := $(BUILD)/dqrx_channel
+CHANNEL_MODULES := dqrx_icg dqrx_sync2 dqrx_rst_sync dqrx_clk_nand2 dqrx_clkroot \
+  dqrx_ingress dqrx_decode dqrx_adapt dqrx_train_cnt dqrx_afifo dqrx_gearbox \
+  dqrx_chan_ctrl dqrx_channel
+CHANNEL_RTL ?= rtl/dqrx_pkg.sv $(patsubst %,rtl/%.sv,$(CHANNEL_MODULES))
+CHANNEL_SDC_DIR := constraints/dqrx_channel
+CHANNEL_SDC := $(wildcard $(CHANNEL_SDC_DIR)/*.sdc $(CHANNEL_SDC_DIR)/*.tcl)
+CHANNEL_MODES := high_rate low_rate scan_shift
+CHANNEL_SETUP := flow/channel/setup.tcl flow/channel/settings.tcl
+
+# Flops map to DFFHQN so that they have a scan twin; the platform's list is
+# repeated here because a command-line value replaces it.
+CHANNEL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+CHANNEL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/channel/config.mk) \
+  WORK_HOME=$(abspath $(CHANNEL_DIR))/orfs \
+  CHANNEL_VERILOG="$(abspath $(CHANNEL_RTL))" \
+  CHANNEL_SDC=$(abspath $(CHANNEL_SDC_DIR)/high_rate.sdc) \
+  DONT_USE_CELLS="$(CHANNEL_DONT_USE)"
+CHANNEL_SYNTH_RESULTS = $(CHANNEL_DIR)/orfs/results/asap7/dqrx_channel/base
+CHANNEL_SYNTH_REPORTS = $(CHANNEL_DIR)/orfs/reports/asap7/dqrx_channel/base
+
+# Run one openroad stage: log it, time it and keep its exit code.
+# Arguments: log name, script, KEY=VALUE settings for the environment, and
+# extra openroad options.
+define channel_openroad
+	@mkdir -p $(CHANNEL_DIR)/logs $(CHANNEL_DIR)/reports
+	@echo "channel: $(1) started"
+	@( env CHANNEL_DIR=$(CHANNEL_DIR) $(3) \
+	  /usr/bin/time -f "$(1): elapsed %e s, peak %M kB" \
+	  openroad $(4) -no_init -no_splash -threads 4 -exit $(2); \
+	  echo $$? > $(CHANNEL_DIR)/logs/$(1).rc ) 2>&1 | tee $(CHANNEL_DIR)/logs/$(1).log
+	@rc=$$(cat $(CHANNEL_DIR)/logs/$(1).rc); \
+	  if [ "$$rc" != 0 ]; then echo "channel: $(1) FAILED (exit $$rc)"; exit 1; fi
+	@echo "channel: $(1) done"
+endef
+
+# Content stamps: a stamp is rewritten only when the files' content changes,
+# so a fresh checkout or a touched file alone does not rerun a stage.
+define channel_stamp
+$(CHANNEL_DIR)/stamps/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@echo "$(CHANNEL_DONT_USE)" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call channel_stamp,synth,$(CHANNEL_RTL) flow/channel/config.mk flow/channel/synth_keep.tcl))
+$(eval $(call channel_stamp,floorplan,flow/channel/floorplan.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
+$(eval $(call channel_stamp,scan,flow/channel/scan.tcl $(CHANNEL_SETUP)))
+$(eval $(call channel_stamp,pdn,flow/channel/pdn.tcl $(CHANNEL_SETUP)))
+$(eval $(call channel_stamp,global,flow/channel/global_place.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
+$(eval $(call channel_stamp,place,flow/channel/place.tcl flow/channel/stitch.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
+$(eval $(call channel_stamp,report,flow/channel/report.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
+$(eval $(call channel_stamp,abstract,flow/channel/abstract.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
+$(eval $(call channel_stamp,check,scripts/check_floorplan.tcl flow/channel/targets.tcl))
+
+.PHONY: FORCE synth-channel floorplan-channel place-channel abstract-channel \
+  check-floorplan-channel report-channel clean-channel
+FORCE:
+
+# Synthesis
+synth-channel: $(CHANNEL_DIR)/1_synth.v
+
+$(CHANNEL_DIR)/1_synth.v: $(CHANNEL_DIR)/stamps/synth.md5
+	@echo "channel: synthesis started"
+	rm -rf $(CHANNEL_SYNTH_RESULTS) $(CHANNEL_SYNTH_REPORTS)
+	/usr/bin/time -f "synthesis: elapsed %e s, peak %M kB" \
+	  $(CHANNEL_ORFS) $(abspath $(CHANNEL_SYNTH_RESULTS))/1_2_yosys.v
+	cp $(CHANNEL_SYNTH_RESULTS)/1_2_yosys.v $@
+	@mkdir -p $(CHANNEL_DIR)/reports
+	cp $(CHANNEL_SYNTH_REPORTS)/synth_stat.txt $(CHANNEL_DIR)/reports/1_synth_stat.txt
+	@echo "channel: synthesis done"
+
+# Floorplan, scan flops, power grid
+floorplan-channel: $(CHANNEL_DIR)/3_pdn.odb
+
+$(CHANNEL_DIR)/2_floorplan.odb: $(CHANNEL_DIR)/1_synth.v $(CHANNEL_DIR)/stamps/floorplan.md5
+	$(call channel_openroad,2_floorplan,flow/channel/floorplan.tcl)
+
+$(CHANNEL_DIR)/2_scan.odb: $(CHANNEL_DIR)/2_floorplan.odb $(CHANNEL_DIR)/stamps/scan.md5
+	$(call channel_openroad,2_scan,flow/channel/scan.tcl)
+
+$(CHANNEL_DIR)/3_pdn.odb: $(CHANNEL_DIR)/2_scan.odb $(CHANNEL_DIR)/stamps/pdn.md5
+	$(call channel_openroad,3_pdn,flow/channel/pdn.tcl)
+
+# Placement, scan stitching, repair, then timing in every mode
+place-channel: $(CHANNEL_DIR)/3_place.odb report-channel
+
+$(CHANNEL_DIR)/3_global.odb: $(CHANNEL_DIR)/3_pdn.odb $(CHANNEL_DIR)/stamps/global.md5
+	$(call channel_openroad,3_global,flow/channel/global_place.tcl)
+
+$(CHANNEL_DIR)/3_place.odb: $(CHANNEL_DIR)/3_global.odb $(CHANNEL_DIR)/stamps/place.md5
+	$(call channel_openroad,3_place,flow/channel/place.tcl)
+
+report-channel: $(patsubst %,$(CHANNEL_DIR)/reports/3_place_%.rpt,$(CHANNEL_MODES))
+
+$(CHANNEL_DIR)/reports/3_place_%.rpt: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_DIR)/stamps/report.md5
+	$(call channel_openroad,3_report_$*,flow/channel/report.tcl,CHANNEL_MODE=$*)
+
+# Floorplan and scan targets on the placed design
+check-floorplan-channel: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_DIR)/stamps/check.md5
+	$(call channel_openroad,check_floorplan,scripts/check_floorplan.tcl,CHECK_DB=$(CHANNEL_DIR)/3_place.odb CHECK_TARGETS=flow/channel/targets.tcl)
+
+# Views for the top: abstract, timing model at each corner, picture
+abstract-channel: $(CHANNEL_DIR)/dqrx_channel.lef $(CHANNEL_DIR)/dqrx_channel.png \
+  $(patsubst %,$(CHANNEL_DIR)/dqrx_channel_%.lib,SS TT FF)
+
+$(CHANNEL_DIR)/dqrx_channel_%.lib: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_DIR)/stamps/abstract.md5
+	$(call channel_openroad,4_abstract_$*,flow/channel/abstract.tcl,CHANNEL_CORNER=$*)
+
+$(CHANNEL_DIR)/dqrx_channel.lef $(CHANNEL_DIR)/dqrx_channel.png &: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_DIR)/stamps/abstract.md5
+	$(call channel_openroad,4_abstract_lef,flow/channel/abstract.tcl,CHANNEL_CORNER=lef QT_QPA_PLATFORM=offscreen,-gui)
+
+clean-channel:
+	rm -rf $(CHANNEL_DIR)

@@ -1,0 +1,51 @@
+# Channel views for the top
+
+source flow/channel/setup.tcl
+set corner $::env(CHANNEL_CORNER)
+
+# Abstract and picture
+if {$corner eq "lef"} {
+  read_kit SS
+  read_db $build_dir/3_place.odb
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  puts "channel: wrote $build_dir/$design.lef"
+
+  # Run under openroad -gui with an offscreen display, which save_image needs.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Regions" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  set colour 0
+  foreach unit {u_ingress u_decode u_adapt u_train u_fifo u_gearbox u_ctrl u_clkroot} {
+    select -type Inst -name $unit/* -highlight $colour
+    incr colour
+  }
+  save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    -width 1600 $build_dir/$design.png
+  puts "channel: wrote $build_dir/$design.png"
+  exit
+}
+
+# Timing model at one corner. Only this corner's Liberty is loaded, so the
+# model gets this corner's clock-to-output, and the SDC is read without port
+# drivers, which would otherwise count into every arc.
+read_kit $corner
+read_db $build_dir/3_place.odb
+set channel_views 1
+read_mode_sdc high_rate
+set_wire_estimates
+estimate_parasitics -placement
+
+# Free the rate mux, so the model has arcs from both word clocks.
+unset_case_analysis [get_pins u_clkroot/u_rate_f/u_nand/B]
+unset_case_analysis [get_pins u_clkroot/u_rate_h/u_nand/B]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+puts "channel: wrote $build_dir/${design}_$corner.lib"

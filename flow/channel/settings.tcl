@@ -1,0 +1,41 @@
+# Channel partition settings
+
+set design dqrx_channel
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Threshold flavours: LVT first, so flops, ties and taps are LVT
+set vt_flavours {L R SL}
+set vt_names {LVT RVT SLVT}
+set tap_cell TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+
+# Cells the repair steps may not use
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# Floorplan
+set utilization 0.58
+set aspect_ratio 0.5
+set repair_margin 0.15
+set core_margin 1.08
+set scan_master SDFHx1_ASAP7_75t_L
+
+# Pins
+set pin_layer M5
+set second_pin_layer M3
+set side_pin_layer M4
+set pin_pitch_tracks 3
+set dq_pins 8
+set centre_gap 2.0
+
+# Power grid and routing
+set top_routing_layer M6
+set clock_wire_layer M5
+set tap_distance 25
+
+# Scan chains: the first seven on the word clock, the last on the core clock
+set chain_count 8
+set word_chains 7
+set sync_first_stage {/meta[^/]*$}
+
+# Placement
+set place_density 0.66

@@ -1,0 +1,44 @@
+# Channel floorplan and scan targets
+
+set settings_file flow/channel/settings.tcl
+
+# Core
+set target_utilization 0.58
+set utilization_above 0.02
+set utilization_below 0.12
+set target_aspect 2.0
+set aspect_tolerance 0.02
+
+# Pin sides and layers
+set side_ports {
+  south {phy_sample* phy_code* phy_valid wclk_f wclk_h core_clk scan_clk rst_wclk_n rst_core_n}
+  north {atom_data* atom_valid ctl_* sts_*}
+  west {scan_in* scan_out* scan_en test_mode}
+}
+set side_layers {south {M5 M3} north {M5 M3} west {M4}}
+set main_pin_layer M5
+
+# DQ slices: each bus in equal slices, in bit order along its edge
+set slice_count 8
+set slice_buses {phy_sample phy_code atom_data}
+set centre_ports {wclk_f wclk_h core_clk scan_clk rst_wclk_n rst_core_n}
+set centre_window 10.0
+
+# Keep-outs: the clock root's fence at the south centre, holding its cells alone
+set fences {clock_root u_clkroot/*}
+
+# Macros and their allowed orientations
+set macro_count 0
+set macro_orientations {R0 MY}
+
+# Scan
+set chains 8
+set chain_domains {word word word word word word word core}
+set word_clock_root u_clkroot/u_test_w/u_nand
+set core_clock_root u_clkroot/u_test_c/u_nand
+set synchronizer_first_stage {/meta[^/]*$}
+set scan_masters SDFH*
+set plain_flops DFFHQN*
+
+# Routing
+set top_layer M6
