@@ -53,7 +53,7 @@ package dqrx_tb_pkg;
   localparam int POL_PREFIX = 1;
   localparam int POL_ALL_OR_NONE = 2;
   localparam int POL_NONE = 3;
-  localparam int POL_SUBSEQ = 4;
+  localparam int POL_HEAD = 4;
 
   function automatic logic [15:0] part_addr(int channel, int address, int half);
     return 16'(32'h1000 + (channel << 8) + (address << 1) + half);
@@ -505,11 +505,6 @@ module dqrx_tb;
         read_delivered[head.read_id]++;
         return;
       end
-      if (policy == POL_SUBSEQ) begin
-        void'(expected[n].pop_front());
-        atoms_dropped[n]++;
-        continue;
-      end
       if (policy == POL_PREFIX || (policy == POL_ALL_OR_NONE && read_delivered[head.read_id] == 0)) begin
         atoms_lost[n] += drop_read(n, head.read_id);
         continue;
@@ -566,6 +561,15 @@ module dqrx_tb;
   // error injection in percent of groups
   int bubble_percent;
   int invalid_percent;
+
+  // Drive random bits on phy_sample while phy_valid is low, because only
+  // valid words may reach the decoder, the loops and the counters
+  bit idle_noise;
+
+  // comparator and error-sign ones per pin and field
+  bit tally_on [4];
+  longint tally [4][8][3];
+  longint tally_words [4];
 
   // vector source
   logic [503:0] vector_samples [0:2047];
@@ -663,9 +667,22 @@ module dqrx_tb;
   endfunction
 
   function automatic void drive_idle(int n);
+    logic [503:0] noise;
     phy_valid[n] = 1'b0;
-    phy_sample[n] = '0;
+    noise = '0;
+    if (idle_noise)
+      for (int i = 0; i < 8; i++)
+        noise[64*i +: 64] = rand64(1 + n);
+    phy_sample[n] = noise;
     driven_valid[n] = 1'b0;
+  endfunction
+
+  function automatic void tally_sample(int n, logic [503:0] sample);
+    tally_words[n]++;
+    for (int p = 0; p < PINS; p++)
+      for (int f = 0; f < 3; f++)
+        for (int k = 0; k < 21; k++)
+          tally[n][p][f] += longint'(sample[63*p + 3*k + f]);
   endfunction
 
   function automatic void drive_word(int n);
@@ -690,6 +707,8 @@ module dqrx_tb;
     end
     driven_valid[n] = 1'b1;
     words_sent[n]++;
+    if (tally_on[n])
+      tally_sample(n, sample);
     if (check_atoms[n]) begin
       word = decode_sample(sample, errors);
       pack_word(n, word);
@@ -781,8 +800,8 @@ module dqrx_tb;
 
   // code trace for the model comparison
   bit trace_on [4];
-  logic [CODE_W-1:0] trace [0:2559];
-  int trace_length;
+  logic [CODE_W-1:0] trace [4][0:2559];
+  int trace_length [4];
 
   function automatic void code_monitor(int n);
     logic [CODE_W-1:0] now_code;
@@ -791,8 +810,8 @@ module dqrx_tb;
     if (trace_on[n] && wclk_edges[n] >= vector_first_edge[n] && vector_first_edge[n] > 0) begin
       relative = wclk_edges[n] - vector_first_edge[n];
       if (relative < 2560) begin
-        trace[relative] = now_code;
-        trace_length = int'(relative) + 1;
+        trace[n][relative] = now_code;
+        trace_length[n] = int'(relative) + 1;
       end
     end
     if (watch_all64[n] && now_code == all64_bus()) begin
@@ -1210,7 +1229,7 @@ module dqrx_tb;
           fail($sformatf("%s: ch%0d: %0d atom(s) never delivered, first is atom %0d of read %0d",
                          what, n, expected[n].size(), expected[n][0].index, expected[n][0].read_id));
           expected[n].delete();
-        end else if (read_policy[expected[n][0].read_id] == POL_SUBSEQ) begin
+        end else if (read_policy[expected[n][0].read_id] == POL_HEAD) begin
           void'(expected[n].pop_front());
           atoms_dropped[n]++;
         end else begin
@@ -1514,6 +1533,10 @@ module dqrx_tb;
       wait_seq_idle("resets reload");
     end
 
+    // word-clock reset of each idle channel
+    for (int n = 0; n < 4; n++)
+      idle_reset(n);
+
     // core reset alone
     wait_core(urange(0, 150, 400));
     random_phase(0);
@@ -1590,6 +1613,81 @@ module dqrx_tb;
     wait_seq_idle("resets common reload");
     stop_all();
     drain("resets");
+  endtask
+
+  // Word-clock reset of an idle channel whose registers all hold other values
+  task automatic idle_reset(int n);
+    logic [63:0] value;
+    logic [63:0] enables;
+    logic [CODE_W-1:0] want;
+    string what;
+    what = $sformatf("resets: ch%0d idle reset", n);
+    stop_channel(n);
+    phy_source[n] = SRC_ERRORS;
+    bubble_percent = 20;
+    invalid_percent = 10;
+    part_write(n, P_CMD, CMD_WINDOW_OPEN);
+    add_segment(n, 40, 2);
+    while (phy_busy(n))
+      wait_core(10);
+    wait_core(60);
+    for (int p = 0; p < PINS; p++)
+      part_write(n, P_OVERRIDE + p, random_entry(0, 1'b0));
+    enables = rand64(0);
+    enables[63:8*NCODES] = '0;
+    part_write(n, P_OVERRIDE_EN, enables);
+    part_write(n, P_GAIN, 64'(rand64(0) & 64'hfff));
+    part_write(n, P_CMD, CMD_FREEZE_SAVE);
+    check_errcnt(n, what);
+    wait_core(20);
+    if (phy_code[n] == all64_bus())
+      note($sformatf("%s: codes already at the reset value before the reset", what));
+    want = stored_state(n, 0);
+    fork
+      wclk_reset(n, 0);
+      begin
+        #(RESET_LENGTH - 0.001);
+        if (phy_code[n] != all64_bus())
+          fail($sformatf("%s: codes at the end of the reset:%s", what, code_text(phy_code[n])));
+        #(0.001);
+        arm_capture(n);
+      end
+    join
+    for (int p = 0; p < PINS; p++)
+      errors_expected[n][p] = 0;
+    check_reload(n, want, what);
+    wait_seq_idle("resets idle reload");
+
+    // check the reset values
+    for (int p = 0; p < PINS; p++) begin
+      part_read(n, P_OVERRIDE + p, value);
+      if (value != all64_entry())
+        fail($sformatf("%s: OVERRIDE[%0d] reads %016h", what, p, value));
+      part_read(n, P_SAVE + p, value);
+      if (value != 64'h0)
+        fail($sformatf("%s: SAVE[%0d] reads %016h, expected 0", what, p, value));
+      part_read(n, P_TRAIN + p, value);
+      if (value != 64'h0)
+        fail($sformatf("%s: TRAIN[%0d] reads %016h", what, p, value));
+      part_read(n, P_SHADOW + p, value);
+      if (value != pin_entry(want, p))
+        fail($sformatf("%s: SHADOW[%0d] reads %016h, the reload wrote %016h", what, p, value, pin_entry(want, p)));
+    end
+    check_errcnt(n, what);
+    part_read(n, P_OVERRIDE_EN, value);
+    if (value != 64'h0)
+      fail($sformatf("%s: OVERRIDE_EN reads %016h", what, value));
+    part_read(n, P_GAIN, value);
+    if (value != 64'h666)
+      fail($sformatf("%s: GAIN reads %016h", what, value));
+    part_read(n, P_STATUS, value);
+    if (value[3:0] != 4'b0000)
+      fail($sformatf("%s: STATUS reads %016h", what, value));
+    bubble_percent = 0;
+    invalid_percent = 0;
+    phy_source[n] = SRC_RANDOM;
+    phy_mode[n] = MODE_SCRIPT;
+    auto_script[n] = 1;
   endtask
 
   // Assert a word-clock reset a given number of core cycles into a GAIN write of that channel
@@ -1783,6 +1881,65 @@ module dqrx_tb;
     phy_source[n] = SRC_RANDOM;
   endtask
 
+  // TRAIN counters of every pin of every channel against random words
+  task automatic check_train_counts();
+    logic [63:0] value;
+    logic [63:0] want;
+    longint count;
+    note("training: TRAIN counters with random words and bubbles on every channel");
+    idle_noise = 1;
+    bubble_percent = 25;
+    invalid_percent = 10;
+    for (int n = 0; n < 4; n++) begin
+      part_write(n, P_CMD, CMD_WINDOW_OPEN);
+      tally_words[n] = 0;
+      for (int p = 0; p < PINS; p++)
+        for (int f = 0; f < 3; f++)
+          tally[n][p][f] = 0;
+      tally_on[n] = 1;
+    end
+
+    // write with bit 3 set while the window is open
+    for (int n = 0; n < 4; n++) begin
+      part_write(n, P_SHADOW + 3, 64'hffff_ffff_ffff_fff8);
+      part_read(n, P_STATUS, value);
+      if (value[1] != 1'b1)
+        fail($sformatf("training: ch%0d STATUS %016h, window closed by a SHADOW write", n, value));
+    end
+    for (int n = 0; n < 4; n++) begin
+      phy_source[n] = SRC_ERRORS;
+      for (int r = 0; r < 4; r++)
+        add_segment(n, urange(0, 20, 60), urange(0, 1, 6));
+    end
+    while (phy_busy(0) || phy_busy(1) || phy_busy(2) || phy_busy(3))
+      wait_core(10);
+    wait_core(20);
+    for (int n = 0; n < 4; n++) begin
+      tally_on[n] = 0;
+      part_write(n, P_CMD, CMD_WINDOW_CLOSE);
+      add_segment(n, 20, 2);
+    end
+    drain("training counters");
+    for (int n = 0; n < 4; n++)
+      for (int p = 0; p < PINS; p++) begin
+        part_read(n, P_TRAIN + p, value);
+        want = '0;
+        for (int f = 0; f < 3; f++) begin
+          count = tally[n][p][f] > 65535 ? 65535 : tally[n][p][f];
+          want[16*f +: 16] = 16'(count);
+        end
+        want[63:48] = 16'(tally_words[n]);
+        if (value != want)
+          fail($sformatf("training: ch%0d TRAIN[%0d] reads %016h, expected %016h (lo, up, es ones and %0d words)",
+                         n, p, value, want, tally_words[n]));
+      end
+    for (int n = 0; n < 4; n++)
+      part_write(n, P_SHADOW + 3, all64_entry());
+    bubble_percent = 0;
+    invalid_percent = 0;
+    idle_noise = 0;
+  endtask
+
   task automatic test_training();
     logic [63:0] value;
     note("training: baselines and an unrelated override");
@@ -1795,6 +1952,7 @@ module dqrx_tb;
     train_sweep(3, 2, 30, 0, 0, 0, 0, 1, 0);
     part_write(0, P_OVERRIDE_EN, 64'h0);
     drain("training");
+    check_train_counts();
   endtask
 
   task automatic test_regs();
@@ -1804,6 +1962,11 @@ module dqrx_tb;
     logic [CODE_W-1:0] codes;
     logic [15:0] unlisted [11];
     int part_unlisted [6];
+    longint delivered_before [4];
+    longint dropped_before [4];
+    longint held [4];
+    longint dropped [4];
+    logic [31:0] overflow [4];
     note("regs: identification and top registers");
     reg_expect(REG_ID, ID_VALUE, 32'hffffffff, "ID");
     reg_expect(REG_CONFIG, 32'(TAPS) | (32'(NCODES) << 4), 32'hffffffff, "CONFIG");
@@ -1968,6 +2131,18 @@ module dqrx_tb;
       if (pin_entry(phy_code[1], p) != shadow[p])
         fail($sformatf("phy_code after the overrides are cleared:%s", code_text(phy_code[1])));
 
+    // holds on every channel, with traffic running
+    note("regs: frozen and overridden codes with traffic running");
+    for (int n = 0; n < 4; n++) begin
+      phy_source[n] = SRC_RANDOM;
+      phy_mode[n] = MODE_SCRIPT;
+      auto_script[n] = 1;
+    end
+    for (int n = 0; n < 4; n++)
+      check_hold(n);
+    stop_all();
+    drain("regs holds");
+
     // store and log windows
     note("regs: store and log windows");
     value = random_entry(0, 1'b1);
@@ -2024,29 +2199,125 @@ module dqrx_tb;
       fail($sformatf("ch3 STATUS after the switch back reads %016h", value));
     reg_expect(REG_LOG_COUNT, 32'h0, 32'hffffffff, "LOG_COUNT after rejected trainings");
 
-    // overflow on ch3
-    note("regs: read-return overflow on ch3");
-    default_policy[3] = POL_SUBSEQ;
-    rr_mode[3] = RR_OFF;
-    phy_source[3] = SRC_RANDOM;
-    phy_mode[3] = MODE_STREAM;
+    // overflow on every channel
+    note("regs: read-return overflow on every channel");
+    for (int n = 0; n < 4; n++) begin
+      delivered_before[n] = atoms_delivered[n];
+      dropped_before[n] = atoms_dropped[n];
+      default_policy[n] = POL_HEAD;
+      rr_mode[n] = RR_OFF;
+    end
+    stream_all(SRC_RANDOM);
     wait_core(400);
-    stop_channel(3);
+    stop_all();
     wait_core(40);
-    rr_mode[3] = RR_ON;
+    for (int n = 0; n < 4; n++)
+      rr_mode[n] = RR_ON;
     drain("regs overflow");
-    default_policy[3] = POL_FULL;
-    reg_read(REG_OVERFLOW + 16'd3, word);
-    if (word[31] != 1'b1 || longint'(word[15:0]) != atoms_dropped[3] || atoms_dropped[3] == 0)
-      fail($sformatf("OVERFLOW[3] reads %08h, bench saw %0d atoms dropped", word, atoms_dropped[3]));
-    else
-      note($sformatf("regs: OVERFLOW[3] = %08h matches %0d dropped atoms", word, atoms_dropped[3]));
-    reg_write(REG_OVERFLOW + 16'd3, 32'h0000ffff);
-    reg_expect(REG_OVERFLOW + 16'd3, word, 32'hffffffff, "OVERFLOW[3] after writing zero to bit 31");
-    reg_write(REG_OVERFLOW + 16'd3, 32'h8000_0000);
-    reg_expect(REG_OVERFLOW + 16'd3, 32'h0, 32'hffffffff, "OVERFLOW[3] after clear");
-    for (int n = 0; n < 3; n++)
-      reg_expect(REG_OVERFLOW + 16'(n), 32'h0, 32'hffffffff, "OVERFLOW of other channels");
+    for (int n = 0; n < 4; n++) begin
+      default_policy[n] = POL_FULL;
+      held[n] = atoms_delivered[n] - delivered_before[n];
+      dropped[n] = atoms_dropped[n] - dropped_before[n];
+      reg_read(REG_OVERFLOW + 16'(n), overflow[n]);
+      if (overflow[n][31] != 1'b1 || longint'(overflow[n][15:0]) != dropped[n] || dropped[n] == 0)
+        fail($sformatf("OVERFLOW[%0d] reads %08h, bench saw %0d atoms dropped", n, overflow[n], dropped[n]));
+      if (held[n] < 128 || held[n] > 131)
+        fail($sformatf("ch%0d: %0d atoms delivered before the drops, the buffer holds 128 and the output stage at most 3", n, held[n]));
+      note($sformatf("regs: ch%0d OVERFLOW %08h, %0d atoms held, %0d dropped", n, overflow[n], held[n], dropped[n]));
+    end
+
+    // clear one channel at a time
+    for (int n = 0; n < 4; n++) begin
+      reg_write(REG_OVERFLOW + 16'(n), 32'h7fff_ffff);
+      reg_expect(REG_OVERFLOW + 16'(n), overflow[n], 32'hffffffff, $sformatf("OVERFLOW[%0d] after a write without bit 31", n));
+      reg_write(REG_OVERFLOW + 16'(n), 32'h8000_0000);
+      for (int m = 0; m < 4; m++)
+        reg_expect(REG_OVERFLOW + 16'(m), m <= n ? 32'h0 : overflow[m], 32'hffffffff, $sformatf("OVERFLOW[%0d] after clearing OVERFLOW[%0d]", m, n));
+    end
+
+    // the buffers work normally after the overflow
+    for (int n = 0; n < 4; n++) begin
+      add_segment(n, 70, 2);
+      add_segment(n, 33, 1);
+    end
+    drain("regs after the overflow");
+    for (int n = 0; n < 4; n++)
+      reg_expect(REG_OVERFLOW + 16'(n), 32'h0, 32'hffffffff, "OVERFLOW after normal traffic");
+  endtask
+
+  task automatic read_live(int n, output logic [63:0] live [8]);
+    for (int p = 0; p < PINS; p++)
+      part_read(n, P_LIVE + p, live[p]);
+  endtask
+
+  // Check that frozen codes and overridden accumulators hold under traffic
+  task automatic check_hold(int n);
+    logic [63:0] held_live [8];
+    logic [63:0] later_live [8];
+    logic [63:0] enables;
+    logic [CODE_W-1:0] codes;
+    logic [CODE_W-1:0] forced;
+    longint changes;
+    string what;
+    what = $sformatf("regs: ch%0d hold", n);
+
+    // Use GAIN 0 so that any update moves a code by whole steps
+    part_write(n, P_GAIN, 64'h0);
+
+    // nothing moves while frozen
+    part_write(n, P_CMD, CMD_FREEZE);
+    wait_core(20);
+    codes = phy_code[n];
+    changes = code_changes[n];
+    read_live(n, held_live);
+    wait_core(150);
+    read_live(n, later_live);
+    for (int p = 0; p < PINS; p++) begin
+      if (held_live[p] != pin_entry(codes, p))
+        fail($sformatf("%s: LIVE[%0d] %016h, phy_code shows %016h", what, p, held_live[p], pin_entry(codes, p)));
+      if (later_live[p] != held_live[p])
+        fail($sformatf("%s: LIVE[%0d] moved from %016h to %016h while frozen", what, p, held_live[p], later_live[p]));
+    end
+    if (code_changes[n] != changes)
+      fail($sformatf("%s: phy_code changed %0d times while frozen", what, code_changes[n] - changes));
+
+    // override every code and release
+    forced = '0;
+    for (int p = 0; p < PINS; p++) begin
+      forced = set_pin_entry(forced, p, random_entry(0, 1'b0));
+      part_write(n, P_OVERRIDE + p, pin_entry(forced, p));
+    end
+    enables = '0;
+    enables[8*NCODES-1:0] = '1;
+    part_write(n, P_OVERRIDE_EN, enables);
+    part_write(n, P_CMD, CMD_RELEASE);
+    wait_core(150);
+    if (phy_code[n] != forced)
+      fail($sformatf("%s: phy_code with every code overridden\n    got %s\n    exp %s", what, code_text(phy_code[n]), code_text(forced)));
+    read_live(n, later_live);
+    for (int p = 0; p < PINS; p++)
+      if (later_live[p] != held_live[p])
+        fail($sformatf("%s: LIVE[%0d] of overridden codes moved from %016h to %016h", what, p, held_live[p], later_live[p]));
+
+    // drop the overrides while frozen
+    part_write(n, P_CMD, CMD_FREEZE);
+    part_write(n, P_OVERRIDE_EN, 64'h0);
+    wait_core(20);
+    if (phy_code[n] != codes)
+      fail($sformatf("%s: phy_code after the overrides are dropped\n    got %s\n    exp %s", what, code_text(phy_code[n]), code_text(codes)));
+
+    // release again
+    part_write(n, P_GAIN, 64'h666);
+    arm_capture(n);
+    part_write(n, P_CMD, CMD_RELEASE);
+    wait_core(100);
+    capture_armed[n] = 0;
+    if (capture_count[n] == 0)
+      fail($sformatf("%s: codes did not move after RELEASE", what));
+    else if (!small_step(codes, capture_value[n][0]))
+      fail($sformatf("%s: first change after RELEASE is not one adaptation step:%s", what, code_text(capture_value[n][0])));
+    for (int p = 0; p < PINS; p++)
+      part_write(n, P_OVERRIDE + p, all64_entry());
   endtask
 
   task automatic test_stall();
@@ -2087,13 +2358,15 @@ module dqrx_tb;
     if (worst > 3)
       fail($sformatf("stall: backlog %0d atoms above the unstalled level after the drain", worst));
 
-    note("stall: 20 atoms held, rr_ready toggling");
-    rr_mode[2] = RR_OFF;
-    while (expected[2].size() < baseline + 20)
-      @(posedge core_clk);
-    rr_mode[2] = RR_TOGGLE;
+    note("stall: 20 atoms held on every channel, rr_ready toggling");
+    for (int n = 0; n < 4; n++)
+      rr_mode[n] = RR_OFF;
+    for (int n = 0; n < 4; n++) begin
+      while (expected[n].size() < baseline + 20)
+        @(posedge core_clk);
+      rr_mode[n] = RR_TOGGLE;
+    end
     wait_core(150);
-    rr_mode[2] = RR_ON;
     for (int n = 0; n < 4; n++)
       rr_mode[n] = RR_ON;
     stop_all();
@@ -2137,7 +2410,8 @@ module dqrx_tb;
     logic [15:0] errors;
     int handle;
     int count;
-    note("decode_errors: model vectors on ch1");
+    note("decode_errors: model vectors on every channel, random bits between words");
+    idle_noise = 1;
     handle = $fopen("tests/cases/decode_errors_samples.hex", "r");
     if (handle == 0) begin
       fail("decode_errors: tests/cases/decode_errors_samples.hex missing");
@@ -2154,14 +2428,17 @@ module dqrx_tb;
         if (word != model_words[i])
           fail($sformatf("decode_errors: bench decode of vector %0d differs from the model's word", i));
       end
-      vector_position[1] = 0;
-      phy_source[1] = SRC_VECTOR;
-      add_segment(1, count, 2);
+      for (int n = 0; n < 4; n++) begin
+        vector_position[n] = 0;
+        phy_source[n] = SRC_VECTOR;
+        add_segment(n, count, 2);
+      end
       drain("decode_errors vectors");
       for (int p = 0; p < PINS; p++)
         if (longint'(model_errors[p]) != errors_expected[1][p])
           fail($sformatf("decode_errors: model counts %0d errors on pin %0d, bench %0d", model_errors[p], p, errors_expected[1][p]));
-      check_errcnt(1, "decode_errors vectors");
+      for (int n = 0; n < 4; n++)
+        check_errcnt(n, "decode_errors vectors");
     end
 
     note("decode_errors: random bubbles and invalid patterns");
@@ -2176,28 +2453,184 @@ module dqrx_tb;
     for (int n = 0; n < 4; n++)
       check_errcnt(n, "decode_errors random");
 
-    note("decode_errors: CLEAR_ERRCNT");
-    part_write(0, P_CMD, CMD_CLEAR_ERRCNT);
-    for (int p = 0; p < PINS; p++)
-      errors_expected[0][p] = 0;
-    check_errcnt(0, "decode_errors after clear");
-    add_segment(0, 40, 2);
+    note("decode_errors: CLEAR_ERRCNT on each channel");
+    for (int n = 0; n < 4; n++) begin
+      part_write(n, P_CMD, CMD_CLEAR_ERRCNT);
+      for (int p = 0; p < PINS; p++)
+        errors_expected[n][p] = 0;
+      check_errcnt(n, "decode_errors after clear");
+      if (n < 3)
+        check_errcnt(n + 1, "decode_errors next channel kept");
+    end
+    for (int n = 0; n < 4; n++)
+      add_segment(n, 40, 2);
     drain("decode_errors after clear");
-    check_errcnt(0, "decode_errors counting after clear");
-    check_errcnt(2, "decode_errors other channel kept");
+    for (int n = 0; n < 4; n++)
+      check_errcnt(n, "decode_errors counting after clear");
+
+    note("decode_errors: word-clock reset of each channel");
+    for (int n = 0; n < 4; n++) begin
+      wclk_reset(n, 0);
+      for (int p = 0; p < PINS; p++)
+        errors_expected[n][p] = 0;
+      wait_seq_idle("decode_errors reload");
+      check_errcnt(n, "decode_errors after the word-clock reset");
+    end
+    for (int n = 0; n < 4; n++)
+      add_segment(n, 30, 2);
+    drain("decode_errors after the resets");
+    for (int n = 0; n < 4; n++)
+      check_errcnt(n, "decode_errors counting after the reset");
+    idle_noise = 0;
+  endtask
+
+  // adaptation model: accumulators and decision history per channel and pin
+
+  int model_acc [4][8][NCODES];
+  int model_history [4][8][TAPS];
+  logic [CODE_W-1:0] expect_codes [4][0:2047];
+
+  function automatic int symbol_level(logic [62:0] bits, int k);
+    case (bits[3*k +: 2])
+      2'b00: return -1;
+      2'b11: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int gain_shift(logic [11:0] gain, int code);
+    int field;
+    if (code < TAPS)
+      field = int'(gain[3:0]);
+    else if (code < TAPS + 2)
+      field = int'(gain[7:4]);
+    else
+      field = int'(gain[11:8]);
+    return field > 10 ? 10 : field;
+  endfunction
+
+  function automatic void model_load(int n, logic [CODE_W-1:0] codes);
+    for (int p = 0; p < PINS; p++)
+      for (int c = 0; c < NCODES; c++)
+        model_acc[n][p][c] = int'(codes[(p*NCODES + c)*7 +: 7]) * 1024 + 512;
+  endfunction
+
+  function automatic void model_clear_history(int n);
+    for (int p = 0; p < PINS; p++)
+      for (int m = 0; m < TAPS; m++)
+        model_history[n][p][m] = 0;
+  endfunction
+
+  // Apply one valid word to the loops of a channel
+  function automatic void model_word(int n, logic [503:0] sample, logic [11:0] gain);
+    logic [62:0] bits;
+    int decision [TAPS + 21];
+    int error [21];
+    int sum;
+    int acc;
+    for (int p = 0; p < PINS; p++) begin
+      bits = sample[63*p +: 63];
+      for (int m = 1; m <= TAPS; m++)
+        decision[TAPS - m] = model_history[n][p][m - 1];
+      for (int k = 0; k < 21; k++) begin
+        decision[TAPS + k] = symbol_level(bits, k);
+        error[k] = bits[3*k + 2] ? 1 : -1;
+      end
+      for (int c = 0; c < NCODES; c++) begin
+        sum = 0;
+        for (int k = 0; k < 21; k++) begin
+          if (c < TAPS)
+            sum += error[k] * decision[TAPS + k - c - 1];
+          else if (c == TAPS && decision[TAPS + k] >= 0)
+            sum += error[k];
+          else if (c == TAPS + 1 && decision[TAPS + k] <= 0)
+            sum += error[k];
+          else if (c == TAPS + 2)
+            sum += error[k] * decision[TAPS + k];
+        end
+        acc = model_acc[n][p][c] + sum * (1 << (10 - gain_shift(gain, c)));
+        if (acc < 0)
+          acc = 0;
+        if (acc > 131071)
+          acc = 131071;
+        model_acc[n][p][c] = acc;
+      end
+      for (int m = 1; m <= TAPS; m++)
+        model_history[n][p][m - 1] = decision[TAPS + 21 - m];
+    end
+  endfunction
+
+  function automatic logic [CODE_W-1:0] model_codes(int n);
+    logic [CODE_W-1:0] bus;
+    for (int p = 0; p < PINS; p++)
+      for (int c = 0; c < NCODES; c++)
+        bus[(p*NCODES + c)*7 +: 7] = 7'(model_acc[n][p][c] >> 10);
+    return bus;
+  endfunction
+
+  // Load SHADOW of every pin and release from it
+  task automatic load_codes(int n, logic [11:0] gain, logic [CODE_W-1:0] codes);
+    part_write(n, P_GAIN, 64'(gain));
+    part_write(n, P_CMD, CMD_FREEZE);
+    for (int p = 0; p < PINS; p++)
+      part_write(n, P_SHADOW + p, pin_entry(codes, p));
+    part_write(n, P_CMD, CMD_LOAD_RELEASE);
+    model_load(n, codes);
+  endtask
+
+  // Send vector_samples on every channel and match phy_code after every word
+  task automatic run_adapt_words(int count, string what);
+    int latency;
+    int first_bad;
+    bit good;
+    for (int n = 0; n < 4; n++) begin
+      vector_position[n] = 0;
+      vector_first_edge[n] = 0;
+      trace_length[n] = 0;
+      trace_on[n] = 1;
+      phy_source[n] = SRC_VECTOR;
+      add_segment(n, count, 2);
+    end
+    wait (vector_position[0] == count && vector_position[1] == count && vector_position[2] == count && vector_position[3] == count);
+    wait_core(16);
+    for (int n = 0; n < 4; n++) begin
+      trace_on[n] = 0;
+      phy_source[n] = SRC_RANDOM;
+      latency = -1;
+      for (int d = 0; d <= 6 && latency < 0; d++) begin
+        good = 1;
+        for (int i = 0; i < count && good; i++)
+          if (i + d >= trace_length[n] || trace[n][i + d] != expect_codes[n][i])
+            good = 0;
+        if (good)
+          latency = d;
+      end
+      if (latency < 0) begin
+        first_bad = -1;
+        for (int i = 0; i < count && first_bad < 0; i++)
+          if (i + 4 >= trace_length[n] || trace[n][i + 4] != expect_codes[n][i])
+            first_bad = i;
+        fail($sformatf("adapt_model: %s: ch%0d no loop latency up to 7 edges matches; at 5 edges word %0d differs\n    got %s\n    exp %s",
+                       what, n, first_bad, code_text(trace[n][first_bad + 4]), code_text(expect_codes[n][first_bad])));
+      end else begin
+        note($sformatf("adapt_model: %s: ch%0d %0d words match, loop latency %0d word-clock edges", what, n, count, latency + 1));
+      end
+    end
   endtask
 
   task automatic test_adapt_model();
     logic [31:0] config_words [0:2];
     logic [CODE_W-1:0] codes [0:2047];
+    logic [CODE_W-1:0] loaded [4];
+    logic [11:0] gains [4];
+    logic [11:0] gain;
+    logic [503:0] sample;
     string prefix;
     int handle;
     int count;
-    int latency;
     int first_bad;
-    bit good;
     prefix = $sformatf("tests/cases/adapt_taps%0d", TAPS);
-    note($sformatf("adapt_model: model vectors %s_* on ch2", prefix));
+    note($sformatf("adapt_model: model vectors %s_* on all four channels", prefix));
     handle = $fopen({prefix, "_codes.hex"}, "r");
     if (handle == 0) begin
       fail($sformatf("adapt_model: %s_codes.hex missing", prefix));
@@ -2213,44 +2646,80 @@ module dqrx_tb;
     end
     count = int'(config_words[2]);
     vector_count = count;
-    part_write(2, P_GAIN, 64'(config_words[0][11:0]));
-    part_write(2, P_CMD, CMD_FREEZE);
-    for (int p = 0; p < PINS; p++)
-      part_write(2, P_SHADOW + p, all64_entry());
-    part_write(2, P_CMD, CMD_LOAD_RELEASE);
+    gain = config_words[0][11:0];
+
+    // check the bench's loop model against the vectors
+    first_bad = -1;
+    for (int n = 0; n < 4; n++) begin
+      model_load(n, all64_bus());
+      model_clear_history(n);
+    end
+    for (int i = 0; i < count; i++) begin
+      for (int n = 0; n < 4; n++) begin
+        model_word(n, vector_samples[i], gain);
+        expect_codes[n][i] = codes[i];
+      end
+      if (model_codes(0) != codes[i] && first_bad < 0) begin
+        first_bad = i;
+        fail($sformatf("adapt_model: bench loop model differs from the model's codes at word %0d\n    bench %s\n    model %s",
+                       i, code_text(model_codes(0)), code_text(codes[i])));
+      end
+    end
+
+    // vectors on every channel, random bits on phy_sample between words
+    idle_noise = 1;
+    for (int n = 0; n < 4; n++)
+      load_codes(n, gain, all64_bus());
     wait_core(10);
-    if (phy_code[2] != all64_bus())
-      fail($sformatf("adapt_model: codes before the vectors:%s", code_text(phy_code[2])));
-    vector_position[2] = 0;
-    vector_first_edge[2] = 0;
-    trace_length = 0;
-    trace_on[2] = 1;
-    phy_source[2] = SRC_VECTOR;
-    add_segment(2, count, 2);
-    wait (vector_position[2] == count);
-    wait_word(2, 12);
-    trace_on[2] = 0;
-    latency = -1;
-    for (int d = 0; d <= 6 && latency < 0; d++) begin
-      good = 1;
-      for (int i = 0; i < count && good; i++)
-        if (i + d >= trace_length || trace[i + d] != codes[i])
-          good = 0;
-      if (good)
-        latency = d;
+    for (int n = 0; n < 4; n++)
+      if (phy_code[n] != all64_bus())
+        fail($sformatf("adapt_model: ch%0d codes before the vectors:%s", n, code_text(phy_code[n])));
+    run_adapt_words(count, "vectors");
+
+    // random words at four gain settings
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < CODE_W / 64 + 1; i++)
+        loaded[n] = (loaded[n] << 64) | CODE_W'(rand64(0));
+      load_codes(n, 12'h666, loaded[n]);
     end
-    if (latency < 0) begin
-      first_bad = -1;
-      for (int i = 0; i < count && first_bad < 0; i++)
-        if (i + 4 >= trace_length || trace[i + 4] != codes[i])
-          first_bad = i;
-      fail($sformatf("adapt_model: no loop latency up to 7 edges matches the model; at 5 edges word %0d differs\n    got %s\n    exp %s",
-                     first_bad, code_text(trace[first_bad + 4]), code_text(codes[first_bad])));
-      if (first_bad > 0)
-        note($sformatf("adapt_model: codes after word %0d matched:%s", first_bad - 1, code_text(codes[first_bad - 1])));
-    end else begin
-      note($sformatf("adapt_model: %0d words match the model, loop latency %0d word-clock edges", count, latency + 1));
+    wait_core(10);
+    for (int n = 0; n < 4; n++)
+      if (phy_code[n] != loaded[n])
+        fail($sformatf("adapt_model: ch%0d codes after LOAD_RELEASE\n    got %s\n    exp %s", n, code_text(phy_code[n]), code_text(loaded[n])));
+    count = 200;
+    for (int setting = 0; setting < 4; setting++) begin
+      // every field value 0 to 15 over the four channels
+      for (int n = 0; n < 4; n++) begin
+        gains[n][3:0] = 4'(4 * setting + n);
+        gains[n][7:4] = 4'(4 * setting + n + 6);
+        gains[n][11:8] = 4'(4 * setting + n + 11);
+        part_write(n, P_GAIN, 64'(gains[n]));
+      end
+      note($sformatf("adapt_model: random words, GAIN %03h %03h %03h %03h", gains[0], gains[1], gains[2], gains[3]));
+
+      // Give each pin random bits or steady levels in turn, because steady
+      // levels drive the codes into saturation
+      for (int i = 0; i < count; i++) begin
+        for (int w = 0; w < 8; w++)
+          sample[64*w +: 64] = rand64(0);
+        for (int p = 0; p < PINS; p++)
+          for (int k = 0; k < 21; k++)
+            case ((p + setting) % 4)
+              1: sample[63*p + 3*k +: 3] = 3'b111;
+              2: sample[63*p + 3*k +: 3] = 3'b100;
+              3: sample[63*p + 3*k +: 3] = 3'b000;
+              default: ;
+            endcase
+        vector_samples[i] = sample;
+      end
+      for (int i = 0; i < count; i++)
+        for (int n = 0; n < 4; n++) begin
+          model_word(n, vector_samples[i], gains[n]);
+          expect_codes[n][i] = model_codes(n);
+        end
+      run_adapt_words(count, $sformatf("random words %0d", setting));
     end
+    idle_noise = 0;
     drain("adapt_model");
   endtask
 
@@ -2371,8 +2840,8 @@ module dqrx_tb;
     monitors_on = 0;
     bubble_percent = 0;
     invalid_percent = 0;
+    idle_noise = 0;
     vector_count = 0;
-    trace_length = 0;
     worst_switch_cycles = 0.0;
     save_policy = -1;
     for (int n = 0; n < 4; n++) begin
@@ -2416,6 +2885,9 @@ module dqrx_tb;
       switch_armed[n] = 0;
       switch_state[n] = 0;
       trace_on[n] = 0;
+      trace_length[n] = 0;
+      tally_on[n] = 0;
+      tally_words[n] = 0;
       vector_position[n] = 0;
       vector_first_edge[n] = 0;
       train_kind[n] = 0;
@@ -2426,6 +2898,8 @@ module dqrx_tb;
         errors_expected[n][p] = 0;
         train_cross[n][p] = 0;
         train_signs[n][p] = '0;
+        for (int f = 0; f < 3; f++)
+          tally[n][p][f] = 0;
       end
     end
     for (int e = 0; e < 128; e++)
