@@ -382,7 +382,8 @@ When a channel's ``sts_wclk_reset`` is set, ``AUTO_RELOAD`` is set, the store
 init is done and the sequencer is idle, the sequencer reloads that channel.
 It pulses ``ctl_wclk_reset_clear``, loads ``SHADOW`` as in step 1 of the switch
 for the requested rate, and issues LOAD_RELEASE. Nothing is saved, because
-``SAVE`` is invalid after the reset and is never written to the store.
+``SAVE`` is invalid after the reset (its codes read 0) and is never written
+to the store.
 Adaptation stays frozen until the reload.
 
 Note that a core reset also sets ``sts_wclk_reset`` of every channel and
@@ -407,7 +408,8 @@ whenever ``rr_ready`` is high.
 
 The banks and the holding registers hold 128 atoms. An atom that arrives when
 128 are held is dropped and counted in ``OVERFLOW[n]``. Atoms already read out
-into the output register and its skid entries are not part of the 128. SRAM read data is used
+into the output register and its two skid entries are not part of the 128, so
+with ``rr_ready`` held low a channel takes 131 atoms before it drops one. SRAM read data is used
 only in the cycle after the read, because the kit's model gives unknown data
 while ``ce`` is low. ``rr_data`` and ``rr_valid`` leave from a registered skid
 buffer, which gives one atom a cycle while ``rr_ready`` is high.
