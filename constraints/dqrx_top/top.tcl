@@ -1,0 +1,130 @@
+# Top-level constraints
+
+if {![info exists mode] || $mode ni {high_rate low_rate scan_shift}} {
+  error "top.tcl: set mode to high_rate, low_rate or scan_shift first"
+}
+set channels {0 1 2 3}
+
+# PHY word clocks, one pair for each channel
+foreach n $channels {
+  create_clock -name WCLK_F$n -period 916.6 [get_ports wclk_f$n]
+  create_clock -name WCLK_H$n -period 1833.3 [get_ports wclk_h$n]
+}
+set_clock_uncertainty -setup 25 [get_clocks WCLK_F*]
+set_clock_uncertainty -setup 45 [get_clocks WCLK_H*]
+
+# Core clock
+create_clock -name CORE_CLK -period 833.3 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks CORE_CLK]
+
+# Scan clock
+if {$mode eq "scan_shift"} {
+  create_clock -name SCAN_CLK -period 10000 [get_ports scan_clk]
+  set_clock_uncertainty -setup 25 [get_clocks SCAN_CLK]
+}
+
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set srams [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# Word clock of each partition
+# The partitions are timed by a Liberty view that holds the arcs of both word
+# clocks, so each functional mode stops at the partition the clock that its
+# rate mux leaves out. Scan shift reads a view with the arcs of SCAN_CLK alone.
+foreach n $channels {
+  switch $mode {
+    high_rate {
+      # Stop WCLK_H at the partition, whose rate mux delivers WCLK_F.
+      set_sense -type clock -stop_propagation -clocks [get_clocks WCLK_H$n] [get_pins u_ch$n/wclk_h]
+    }
+    low_rate {
+      # Stop WCLK_F at the partition, whose rate mux delivers WCLK_H.
+      set_sense -type clock -stop_propagation -clocks [get_clocks WCLK_F$n] [get_pins u_ch$n/wclk_f]
+    }
+  }
+}
+
+# Test controls
+if {$mode eq "scan_shift"} {
+  # Select SCAN_CLK at every test mux and bypass the reset synchronizers.
+  set_case_analysis 1 [get_ports test_mode]
+  # Shift through every chain.
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Select the functional clocks and the synchronized resets.
+  set_case_analysis 0 [get_ports test_mode]
+  # Capture through the functional inputs of the scan flops.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load [expr {$mode eq "scan_shift" ? 8 : 4}] [get_ports {phy_code*}]
+set_load 8 [get_ports {rr_data* rr_valid* reg_ack reg_rdata* scan_out*}]
+
+# Port budgets against the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+
+if {$mode eq "scan_shift"} {
+  set outside [at_mean_arrival SCAN_CLK]
+  set shift_inputs [get_ports -filter "direction == input" {phy_* rr_* reg_* scan_in* rst_* test_mode scan_en}]
+  set shift_outputs [all_outputs]
+  set_input_delay {*}$outside -max 2500 $shift_inputs
+  set_input_delay {*}$outside -min 0 $shift_inputs
+  set_output_delay {*}$outside -max 2500 $shift_outputs
+  set_output_delay {*}$outside -min 0 $shift_outputs
+} else {
+  set word [expr {$mode eq "low_rate" ? "WCLK_H" : "WCLK_F"}]
+
+  # PHY interface of each channel
+  foreach n $channels {
+    set outside [at_mean_arrival $word$n]
+    set_input_delay {*}$outside -max 350 [get_ports [list phy_sample$n\[*\] phy_valid$n]]
+    set_input_delay {*}$outside -min 0 [get_ports [list phy_sample$n\[*\] phy_valid$n]]
+    set_output_delay {*}$outside -max 350 [get_ports phy_code$n\[*\]]
+    set_output_delay {*}$outside -min 0 [get_ports phy_code$n\[*\]]
+  }
+
+  # Read return to the fabric
+  set outside [at_mean_arrival CORE_CLK]
+  set_input_delay {*}$outside -max 420 [get_ports rr_ready*]
+  set_input_delay {*}$outside -min 0 [get_ports rr_ready*]
+  set_output_delay {*}$outside -max 420 [get_ports {rr_data* rr_valid*}]
+  set_output_delay {*}$outside -min 0 [get_ports {rr_data* rr_valid*}]
+
+  # Register port
+  set_input_delay {*}$outside -max 375 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+  set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+  set_output_delay {*}$outside -max 375 [get_ports {reg_ack reg_rdata*}]
+  set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
+
+  # Scan chains, on the clock of the registers at their ends. They carry no
+  # functional data, so the whole cycle is theirs: their pins are on the west
+  # edge, several hundred microns from the chains' ends in the partitions.
+  foreach n $channels {
+    for {set chain [expr {8 * $n}]} {$chain < 8 * $n + 8} {incr chain} {
+      set clock [expr {$chain % 8 == 7 ? "CORE_CLK" : "$word$n"}]
+      set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports scan_in\[$chain\]]
+      set_output_delay {*}[at_mean_arrival $clock] 0 [get_ports scan_out\[$chain\]]
+    }
+  }
+  set_input_delay {*}$outside 0 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+  set_output_delay {*}$outside 0 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+
+  # Asynchronous resets, each on the clock of the domain that it resets
+  set_input_delay {*}$outside 0 [get_ports rst_core_n]
+  foreach n $channels {
+    set_input_delay {*}[at_mean_arrival $word$n] 0 [get_ports rst_wclk_n$n]
+  }
+  set resets [get_ports {rst_core_n rst_wclk_n*}]
+  # Bound the resets from the pins to every synchronizer, because they assert
+  # asynchronously to every clock.
+  set_max_delay 800 -ignore_clock_latency -from $resets
+  # Skip hold on the resets, because they have no clock to hold against.
+  set_false_path -hold -from $resets
+}

@@ -1,0 +1,117 @@
+# Top-level global placement
+
+source [file join [file dirname [info script]] setup.tcl]
+top_load $top_dir/2_pdn.odb
+top_read_sdc high_rate
+
+# Free the scan enable, which the functional constraints hold at 0, so that
+# repair buffers its fanout for shift.
+unset_case_analysis [get_ports scan_en]
+top_check_macros
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Buffer every switching port. buffer_ports leaves out test_mode, which case
+# analysis holds, so it gets its buffer on its own.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set net [[$block findBTerm test_mode] getNet]
+insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name test_buffer_test_mode
+
+# Find the buffer of a port
+proc port_buffer_of {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "*BUF*" [[$inst getMaster] getName]]} { return $inst }
+  }
+  return NULL
+}
+
+# Find the band under the partitions: the rows below their lowest edge
+set band_top 1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dqrx_channel"} {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+  }
+}
+set band_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $band_top} { lappend band_rows $row }
+}
+if {![llength $band_rows]} { error "top: no rows under the partitions" }
+set band_rows [lsort -decreasing -command {apply {{a b} {
+  expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
+}}} $band_rows]
+
+# Mark the sites that taps and end caps already take
+set site_width [[[lindex $band_rows 0] getSite] getWidth]
+array set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMax] > $band_top || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  foreach row $band_rows {
+    set row_box [$row getBBox]
+    if {[$box yMin] != [$row_box yMin]} continue
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      set taken($row,[expr {($x - [$row_box xMin]) / $site_width}]) 1
+    }
+  }
+}
+
+# Place the buffer of each south-edge port straight above its pin, in the
+# first band row with room, moving sideways only when every row is full there
+set south {}
+foreach bterm [$block getBTerms] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMin] != 0} continue
+  set inst [port_buffer_of $bterm]
+  if {$inst eq "NULL"} continue
+  lappend south [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
+}
+set placed 0
+set moved 0
+foreach entry [lsort -integer -index 0 $south] {
+  lassign $entry x inst
+  set width [expr {[[$inst getMaster] getWidth] / $site_width}]
+  set done 0
+  for {set shift 0} {$shift < 400 && !$done} {incr shift} {
+    foreach side [expr {$shift ? {1 -1} : {1}}] {
+      foreach row $band_rows {
+        set row_box [$row getBBox]
+        set first [expr {int(round(($x - $width * $site_width / 2.0 - [$row_box xMin]) / $site_width)) + $side * $shift}]
+        if {$first < 0 || $first + $width > [$row getSiteCount]} continue
+        set free 1
+        for {set site $first} {$site < $first + $width} {incr site} {
+          if {[info exists taken($row,$site)]} { set free 0; break }
+        }
+        if {!$free} continue
+        for {set site $first} {$site < $first + $width} {incr site} { set taken($row,$site) 1 }
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {[$row_box xMin] + $first * $site_width}] [$row_box yMin]
+        $inst setPlacementStatus FIRM
+        $inst rename band_[$inst getName]
+        set done 1
+        if {$shift} { incr moved }
+        break
+      }
+      if {$done} break
+    }
+  }
+  if {!$done} { error "top: no room in the band for [$inst getName]" }
+  incr placed
+}
+puts "top: $placed port buffers placed in the south band, $moved of them beside their pin"
+
+# Keep every other cell out of the band while cells are placed
+set core [$block getCoreArea]
+set keep_out [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_top]
+
+# Global placement, timing driven
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Scan chains by location
+source [file join [file dirname [info script]] stitch.tcl]
+
+top_save $top_dir/3_global.odb

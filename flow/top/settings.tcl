@@ -1,0 +1,24 @@
+# Top-level settings
+
+# Floorplan: the core is sized for this utilization, macros included
+set utilization 0.52
+set core_margin 1.08
+set west_column 45.0
+set channel_gap 10.5
+set east_margin 7.5
+set band_height 5.94
+set bank_channel 8.0
+set bank_gap 40.0
+set north_strip 25.0
+
+# Taps and placement
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set port_buffer BUFx2_ASAP7_75t_L
+set place_density 0.60
+
+# Power grid and routing
+set top_routing_layer M7
+
+# Scan chains of the top's own registers
+set chain_count 4
