@@ -8,21 +8,26 @@ top_read_sdc high_rate
 # repair buffers its fanout for shift.
 unset_case_analysis [get_ports scan_en]
 
-# Repair runs on a database read afresh after global placement: in the
-# placer's own session the timer missed paths through the buffers that
-# timing-driven placement had added.
+# Find the band's keep-out
 set block [ord::get_db_block]
 set keep_out [lindex [$block getBlockages] 0]
 if {$keep_out eq ""} { error "top: the south band keep-out is missing" }
 set band_top [[$keep_out getBBox] yMax]
 
-# Electrical and setup repair, then legal placement
+# Repair electrical limits and setup. This runs on the database read afresh,
+# because in the placer's own session the timer missed paths through the
+# buffers that timing-driven placement had added. Removal of buffers is
+# skipped to keep the port buffers, one at every switching port.
 estimate_parasitics -placement
 repair_design
-# Keep the port buffers: sign-off wants one at every switching port.
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
-# Let legalization move a repair buffer off a partition, which can sit up to
-# half a partition from the nearest row.
+
+# Legalize, and let a repair buffer move off a partition, where it can sit up
+# to half a partition from the nearest row. The buffers moved far sit on long
+# nets, so repair runs once more on the legal placement.
+detailed_placement -max_displacement {110 60}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement -max_displacement {110 60}
 optimize_mirroring
 
