@@ -40,3 +40,13 @@ which no run has reached yet.
      - n/a
      - 8,275.5
      - ``r02_channel_place.rst``
+   * - r03
+     - top
+     - placement
+     - +0.2 (reset bound), +2.7 (CORE_CLK)
+     - 0
+     - -32.0
+     - n/a
+     - n/a
+     - not measured
+     - ``r03_top_place.rst``

@@ -1,6 +1,6 @@
-=================================
+==============================
 r01: first cell count and TAPS
-=================================
+==============================
 
 Both levels were synthesized with the project's ORFS settings
 (``flow/channel/config.mk`` and ``flow/top/config.mk``: WC corner, LVT, RVT and

@@ -1,6 +1,6 @@
-==================================
+========================================
 r02: partition placed at the real clocks
-==================================
+========================================
 
 The partition (TAPS = 2) was taken from ORFS synthesis through the project's
 own stages: floorplan, scan swap, power grid, global placement, then scan
