@@ -48,7 +48,7 @@ reason = "scan chains are stitched after placement"
 [[timing.port]]
 name = "scan_*"
 modes = ["high_rate", "low_rate"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.010]
+output_ns = [0.0, 0.010]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8.0

@@ -104,17 +104,22 @@ if {$mode eq "scan_shift"} {
   set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
   # Scan chains, on the clock of the registers at their ends. They carry no
-  # functional data, so the whole cycle is theirs: their pins are on the west
-  # edge, several hundred microns from the chains' ends in the partitions.
+  # functional data, so nearly the whole cycle is theirs (10 ps outside): their
+  # pins are on the west edge, several hundred microns from the chains' ends in
+  # the partitions.
   foreach n $channels {
     for {set chain [expr {8 * $n}]} {$chain < 8 * $n + 8} {incr chain} {
       set clock [expr {$chain % 8 == 7 ? "CORE_CLK" : "$word$n"}]
-      set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports scan_in\[$chain\]]
-      set_output_delay {*}[at_mean_arrival $clock] 0 [get_ports scan_out\[$chain\]]
+      set_input_delay {*}[at_mean_arrival $clock] -max 10 [get_ports scan_in\[$chain\]]
+      set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_in\[$chain\]]
+      set_output_delay {*}[at_mean_arrival $clock] -max 10 [get_ports scan_out\[$chain\]]
+      set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_out\[$chain\]]
     }
   }
-  set_input_delay {*}$outside 0 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
-  set_output_delay {*}$outside 0 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+  set_input_delay {*}$outside -max 10 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+  set_output_delay {*}$outside -max 10 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+  set_output_delay {*}$outside -min 0 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
 
   # Asynchronous resets, each on the clock of the domain that it resets
   set_input_delay {*}$outside 0 [get_ports rst_core_n]
