@@ -37,7 +37,7 @@ set chains 4
 set chain_domains {core core core core}
 set word_clock_root {}
 set core_clock_root u_core_nand_out.u_nand
-set synchronizer_first_stage {(meta|sync)[^/]*\[0\]}
+set synchronizer_first_stage {\.meta}
 set scan_masters SDFH*
 set plain_flops DFFHQN*
 
