@@ -83,7 +83,7 @@ Top ports
      - the word on ``phy_sample<n>`` is read data
    * - ``phy_code0`` .. ``phy_code3``
      - out
-     - 336
+     - 280
      - word clock n
      - receiver codes of channel n (south edge)
    * - ``rr_data0`` .. ``rr_data3``
@@ -128,7 +128,7 @@ Top ports
      - read data, valid in the ``reg_ack`` cycle
 
 The word clock of channel n is WCLK_F<n> at the high rate and WCLK_H<n> at the
-low rate. The width 336 is CODE_W = 8 x NCODES x 7 at TAPS = 3.
+low rate. The width 280 is CODE_W = 8 x NCODES x 7 at TAPS = 2.
 
 
 Partition ports
@@ -190,7 +190,7 @@ Partition ports
      - the word is read data
    * - ``phy_code``
      - out
-     - 336
+     - 280
      - word clock
      - receiver codes
    * - ``atom_data``

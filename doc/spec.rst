@@ -40,8 +40,9 @@ interface document (``interface.rst``).
    * - Cell estimate
      - 26,000 per partition, 14,000 at the top, 10 SRAMs
 
-TAPS is 3. It was set from the cell count of the first synthesis, and the run
-table in ``runs/`` records the counts. TAPS changes the code bus and the
+TAPS is 2. It was set from the cell count of the first synthesis (66,481
+partition cells at TAPS = 3 and 60,689 at TAPS = 2, recorded in ``runs/``), as
+the value nearest the estimate. TAPS changes the code bus and the
 adaptation logic, never the data path or the throughput.
 
 
@@ -149,7 +150,7 @@ The code bus carries NCODES 7-bit unsigned codes per pin at
 ``phy_code[(p*NCODES + c)*7 +: 7]``. Code index c runs over the DFE taps 1 to
 TAPS (c = 0 to TAPS-1), then the high threshold ``thr_hi`` (c = TAPS), the low
 threshold ``thr_lo`` (c = TAPS+1) and the error level ``lvl`` (c = TAPS+2).
-At TAPS = 3 the bus is 8 x 6 x 7 = 336 bits. Every code resets to 64.
+At TAPS = 2 the bus is 8 x 5 x 7 = 280 bits. Every code resets to 64.
 
 
 11b7s decoding
@@ -650,25 +651,35 @@ The partition's area follows from its cell estimate.
     outline       5,083 / 0.58                = 8,764 um2
     2:1 outline   sqrt(8,764 / 2) = 66.2 um,  so about 132 x 66 um
 
-The partition is about 132 um by 66 um at 58% utilization, with its long edge
-on the PHY. It is built as eight vertical pin slices of about 16.5 um in DQ
-order along the south edge. Each slice holds its pin's 63 sample pins and 42
-code pins, its input register, decoders, adaptation loops and counters, so no
+The estimate gives about 132 um by 66 um at 58% utilization. The first
+synthesis gave 7,322 um2 of cells without synthesis buffers, so the flow sizes
+the core from that figure instead.
+
+::
+
+    cells         7,322 um2 + 613 um2 of scan flops
+    tree, repair  7,935 x 1.15                = 9,125 um2
+    outline       9,125 / 0.58                = 15,733 um2
+    2:1 outline   177.12 x 88.56 um on the site and row grid
+
+The partition's long edge is on the PHY. It is built as eight vertical pin
+slices in DQ order along the south edge. Each slice holds its pin's 63 sample
+pins and 35 code pins, its input register, decoders, adaptation loops and counters, so no
 PHY wire crosses a slice. The FIFO storage, the gearbox and the core-side
 control form a band along the north edge, and each slice's atom bits leave
 above it. The word-clock root sits at the south centre beside the clock pins.
 The partition routes on M1 to M6 and brings its supply up to M6.
 
-The south edge carries 504 sample pins, 336 code pins and ``phy_valid``.
+The south edge carries 504 sample pins, 280 code pins and ``phy_valid``.
 
 ::
 
-    pins          504 + 336 + 1               = 841
-    demand        841 / 132 um                = 6.37 pins/um (one every 0.157 um)
+    pins          504 + 280 + 1               = 785
+    demand        785 / 132 um                = 5.95 pins/um (one every 0.168 um)
     M5, every third track (3 x 48 nm)         = 6.94 pins/um (916 on 132 um)
     M3, every third track (3 x 36 nm)         = 9.26 pins/um
 
-M5 alone holds the pins with 9% to spare. That margin is too small for the
+M5 alone holds the pins with 17% to spare. That margin is too small for the
 clock and reset pins and the tracks that the supply straps block, so M3 is the
 second pin layer.
 
@@ -721,7 +732,9 @@ partition's M6 grid and the SRAMs' M4 pins.
     utilization   51,097 / (615 x 160)        = 52%
 
 Two banks side by side take 66.5 um of the 132 um above a partition, which
-leaves up to 65.5 um for the read-return logic between them.
+leaves up to 65.5 um for the read-return logic between them. With the
+partition at 177.12 x 88.56 um the same arrangement gives a top core of
+823.39 x 198.72 um, which the placed top uses.
 
 
 Budgets
