@@ -60,13 +60,14 @@ $(eval $(call channel_stamp,repair,flow/channel/cts_repair.tcl $(CHANNEL_SETUP) 
 $(eval $(call channel_stamp,shift,flow/channel/shift_repair.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
 $(eval $(call channel_stamp,grt,flow/channel/global_route.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
 $(eval $(call channel_stamp,route,flow/channel/detail_route.tcl $(CHANNEL_SETUP)))
+$(eval $(call channel_stamp,eco,flow/channel/eco.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
 $(eval $(call channel_stamp,final,flow/channel/final.tcl $(CHANNEL_SETUP)))
 $(eval $(call channel_stamp,report,flow/channel/report.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
 $(eval $(call channel_stamp,abstract,flow/channel/abstract.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
 $(eval $(call channel_stamp,check,scripts/check_floorplan.tcl flow/channel/targets.tcl))
 
 .PHONY: FORCE synth-channel floorplan-channel place-channel abstract-channel \
-  cts-channel route-channel final-channel gds-channel \
+  cts-channel route-channel eco-channel final-channel gds-channel \
   check-floorplan-channel report-channel clean-channel
 FORCE:
 
@@ -133,11 +134,17 @@ $(CHANNEL_DIR)/5_grt.odb: $(CHANNEL_DIR)/4_shift.odb $(CHANNEL_DIR)/stamps/grt.m
 $(CHANNEL_DIR)/5_route.odb: $(CHANNEL_DIR)/5_grt.odb $(CHANNEL_DIR)/stamps/route.md5
 	$(call channel_openroad,5_route,flow/channel/detail_route.tcl,,,8)
 
+# Hold and slew ECO on the routed database, timed on extracted parasitics
+eco-channel: $(CHANNEL_DIR)/5_eco.odb
+
+$(CHANNEL_DIR)/5_eco.odb: $(CHANNEL_DIR)/5_route.odb $(CHANNEL_DIR)/stamps/eco.md5
+	$(call channel_openroad,5_eco,flow/channel/eco.tcl,,,8)
+
 # Fill, final database, netlist and parasitics
 final-channel: $(CHANNEL_DIR)/6_final.odb
 
 $(CHANNEL_DIR)/6_final.odb $(CHANNEL_DIR)/6_final.def $(CHANNEL_DIR)/6_final.v $(CHANNEL_DIR)/6_final.spef &: \
-    $(CHANNEL_DIR)/5_route.odb $(CHANNEL_DIR)/stamps/final.md5
+    $(CHANNEL_DIR)/5_eco.odb $(CHANNEL_DIR)/stamps/final.md5
 	$(call channel_openroad,6_final,flow/channel/final.tcl)
 
 # Layout stream

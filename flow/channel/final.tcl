@@ -3,7 +3,7 @@
 source flow/channel/setup.tcl
 
 read_kit SS
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set block [ord::get_db_block]
 
 # Fill the empty sites with fillers only, because decaps added after
@@ -19,7 +19,7 @@ if {[catch {check_placement -verbose} message]} {
 if {![design_is_routed]} {
   utl::error FLW 781 "the design has unrouted nets"
 }
-set drc_file $build_dir/reports/5_route_drc.rpt
+set drc_file $build_dir/reports/5_eco_drc.rpt
 set violations 0
 if {[file exists $drc_file]} {
   set handle [open $drc_file]
