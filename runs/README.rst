@@ -91,3 +91,13 @@ report after global routing.
      - 0
      - 5,072.4
      - ``r07_top_rebuild.rst``
+   * - r08
+     - partition
+     - GDS, sign-off PASS
+     - +17.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,487.3
+     - ``r08_channel_eco.rst``
