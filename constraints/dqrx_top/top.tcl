@@ -72,7 +72,7 @@ source /opt/signoff/sdc.tcl
 
 if {$mode eq "scan_shift"} {
   set outside [at_mean_arrival SCAN_CLK]
-  set shift_inputs [get_ports -filter "direction == input" {phy_* rr_* reg_* scan_in* rst_* test_mode scan_en}]
+  set shift_inputs [get_ports -filter "direction == input" {phy_* rr_* reg_* scan_in* test_mode scan_en}]
   set shift_outputs [all_outputs]
   set_input_delay {*}$outside -max 2500 $shift_inputs
   set_input_delay {*}$outside -min 0 $shift_inputs
@@ -161,17 +161,21 @@ if {$mode eq "scan_shift"} {
   set_output_delay {*}$outside -max 10 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
   set_output_delay {*}$outside -min 0 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
 
-  # Asynchronous resets, each on the clock of the domain that it resets. They
-  # take no reference pin, so the 800 ps bound counts from the pin and not
-  # from a register's clock arrival.
+}
+
+# Asynchronous resets, each on the clock of the domain that it resets. They
+# take no reference pin, so the 800 ps bound counts from the pin and not from
+# a register's clock arrival. In shift they take no clock, as in the
+# partition's shift constraints, and the bound alone holds them.
+if {$mode ne "scan_shift"} {
   set_input_delay -clock CORE_CLK 0 [get_ports rst_core_n]
   foreach n $channels {
     set_input_delay -clock $word$n 0 [get_ports rst_wclk_n$n]
   }
-  set resets [get_ports {rst_core_n rst_wclk_n*}]
-  # Bound the resets from the pins to every synchronizer, because they assert
-  # asynchronously to every clock.
-  set_max_delay 800 -ignore_clock_latency -from $resets
-  # Skip hold on the resets, because they have no clock to hold against.
-  set_false_path -hold -from $resets
 }
+set resets [get_ports {rst_core_n rst_wclk_n*}]
+# Bound the resets from the pins to every synchronizer, because they assert
+# asynchronously to every clock.
+set_max_delay 800 -ignore_clock_latency -from $resets
+# Skip hold on the resets, because they have no clock to hold against.
+set_false_path -hold -from $resets

@@ -158,6 +158,65 @@ set keep_out [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMa
 # Global placement, timing driven
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Move the partitions' status registers beside their loads in the register
+# port and the sequencer. Placed halfway, they left the decode into the
+# control clock gate's enable a long wire in the same cycle (setup -233.5 ps
+# at SS in sign-off on build r07), while the wire from the partition pin has
+# no logic and can take the whole cycle.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sts_(rate|wclk_reset)_q} [$inst getName]]} continue
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr loads
+    }
+  }
+  if {!$loads} { error "top: status register [$inst getName] drives nothing" }
+  $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+  incr moved
+}
+if {$moved != 8} { error "top: found $moved status registers, not 8" }
+puts "top: $moved status registers moved beside their loads"
+
+# Put each SRAM's clock gate beside the SRAM's clock pin, at a larger size.
+# Placed by the placer, an ICGx1 drove the pin over up to 80 um of wire, and
+# sign-off read 471.7 ps of slew at its output at SS on build r07, against
+# 320 ps.
+set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
+if {$sram_gate_master eq "NULL"} { error "top: no cell $sram_gate_cell" }
+set gates_moved 0
+foreach ram [$block getInsts] {
+  if {![string match fakeram* [[$ram getMaster] getName]]} continue
+  set clock_iterm [$ram findITerm clk]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} { error "top: SRAM [$ram getName] has no clock net" }
+  set driver [[$clock_iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "top: the clock pin of SRAM [$ram getName] is not driven by a clock gate"
+  }
+  set gate [$driver getInst]
+  $gate swapMaster $sram_gate_master
+  set pin [$clock_iterm getBBox]
+  set ram_box [$ram getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {([$pin xMin] + [$pin xMax]) / 2 < ([$ram_box xMin] + [$ram_box xMax]) / 2} {
+    set x [expr {[$ram_box xMin] - [$sram_gate_master getWidth] - round(1.0 * $dbu)}]
+  } else {
+    set x [expr {[$ram_box xMax] + round(1.0 * $dbu)}]
+  }
+  $gate setLocation $x $pin_y
+  incr gates_moved
+}
+if {$gates_moved != 10} { error "top: found $gates_moved SRAM clock gates, not 10" }
+puts "top: $gates_moved SRAM clock gates moved beside the SRAM clock pins as $sram_gate_cell"
+
 # Scan chains by location
 source [file join [file dirname [info script]] stitch.tcl]
 
