@@ -186,13 +186,16 @@ foreach inst [$block getInsts] {
 if {$moved != 8} { error "top: found $moved status registers, not 8" }
 puts "top: $moved status registers moved beside their loads"
 
-# Put each SRAM's clock gate beside the SRAM's clock pin, at a larger size.
-# Placed by the placer, an ICGx1 drove the pin over up to 80 um of wire, and
-# sign-off read 471.7 ps of slew at its output at SS on build r07, against
-# 320 ps.
+# Give each SRAM's clock gate a larger size. Left at ICGx1, the gate drove
+# the SRAM's clock pin over up to 80 um of wire, and sign-off read 471.7 ps of
+# slew at its output at SS on build r07, against 320 ps. The gate stays where
+# the placer put it, beside the bank registers whose clock it shares: placed
+# at the SRAM's pin instead, it took the SRAM's clock about 180 ps after the
+# bank registers', which then wanted some 9,500 hold buffers more at the
+# SRAMs' data inputs.
 set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
 if {$sram_gate_master eq "NULL"} { error "top: no cell $sram_gate_cell" }
-set gates_moved 0
+set gates_sized 0
 foreach ram [$block getInsts] {
   if {![string match fakeram* [[$ram getMaster] getName]]} continue
   set clock_iterm [$ram findITerm clk]
@@ -201,21 +204,11 @@ foreach ram [$block getInsts] {
   if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
     error "top: the clock pin of SRAM [$ram getName] is not driven by a clock gate"
   }
-  set gate [$driver getInst]
-  $gate swapMaster $sram_gate_master
-  set pin [$clock_iterm getBBox]
-  set ram_box [$ram getBBox]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  if {([$pin xMin] + [$pin xMax]) / 2 < ([$ram_box xMin] + [$ram_box xMax]) / 2} {
-    set x [expr {[$ram_box xMin] - [$sram_gate_master getWidth] - round(1.0 * $dbu)}]
-  } else {
-    set x [expr {[$ram_box xMax] + round(1.0 * $dbu)}]
-  }
-  $gate setLocation $x $pin_y
-  incr gates_moved
+  [$driver getInst] swapMaster $sram_gate_master
+  incr gates_sized
 }
-if {$gates_moved != 10} { error "top: found $gates_moved SRAM clock gates, not 10" }
-puts "top: $gates_moved SRAM clock gates moved beside the SRAM clock pins as $sram_gate_cell"
+if {$gates_sized != 10} { error "top: found $gates_sized SRAM clock gates, not 10" }
+puts "top: $gates_sized SRAM clock gates sized to $sram_gate_cell"
 
 # Scan chains by location
 source [file join [file dirname [info script]] stitch.tcl]

@@ -31,7 +31,7 @@ set bottom_clock_layer M4
 set layer_adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
 set hold_margin 15
 
-# Clock gates of the SRAMs, placed at their clock pins
+# Clock gates of the SRAMs
 set sram_gate_cell ICGx3_ASAP7_75t_R
 
 # Widest spread of a clock leaf's registers, in um, before it is split
