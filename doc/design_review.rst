@@ -8,8 +8,9 @@ each fix is part of the specification. A second review of the plan, after the
 first fixes, found five more cases, which are listed in the second table.
 
 Tests are named by their runs of the top-level testbench (``+test=NAME``).
-Layout results come from the first full pass (``runs/r04_channel_route.rst``
-and ``runs/r05_top_route.rst``). Items still marked *not run* have no run
+Layout results come from the partition's build r08
+(``runs/r08_channel_eco.rst``) and the top's build r09
+(``runs/r09_top_leaves.rst``). Items still marked *not run* have no run
 behind them.
 
 First review
@@ -58,9 +59,9 @@ First review
      - serious
      - The rate mux is two matched NAND2 stages with no non-inverting cell
        before its output, hand-instantiated and left alone by repair.
-     - ``scripts/rate_mux_pulse.tcl`` on the routed partition (r06): the
+     - ``scripts/rate_mux_pulse.tcl`` on the routed partition (r08): the
        high phase at the mux output widens by 9.5 ps at SS and 1.1 ps at FF,
-       so the low phase (448.9 ps at SS) is under the 458 ps bound. The first
+       so the low phase (448.8 ps at SS) is under the 458 ps bound. The first
        NAND stage drives the larger load. Open. The 50-switch netlist
        simulation is not run.
    * - 5
@@ -78,19 +79,23 @@ First review
      - Not a fault: budgets count from the mean clock arrival at the port
        registers. The port registers of each clock are also placed on one
        ungated branch.
-     - Partition sign-off in all three modes (r06): the port registers of
-       each clock lie within the port-register window at every corner (port
-       skew 67.8 ps at SS), and ``clocks`` passes every item. At the top the
-       PHY budgets count from the partitions' own mean register arrival,
-       which their view sessions write, because the top's timer sees the
-       partitions only through their Liberty (``runs/r07_top_rebuild.rst``).
+     - Partition sign-off in all three modes (r08, SIGNOFF PASS): the port
+       registers of each clock lie within the port-register window at every
+       corner (20.1 ps on WCLK_F and 12.3 ps on CORE_CLK at SS), and
+       ``clocks`` passes every item. At the top the PHY budgets count from
+       the partitions' own mean register arrival, which their view sessions
+       write, because the top's timer sees the partitions only through their
+       Liberty; sign-off's ``sdc`` check cannot judge budgets that count from
+       registers inside a block, so flat timing stands in (a ``tool:`` row in
+       ``signoff/pending``).
    * - 7
      - The kit's SRAM model charges every clock edge, so ten ungated macros
        take about 34 mW at idle and can break the 15% idle ratio alone.
      - serious
      - Every SRAM clock pin has its own ICG, enabled by an access.
-     - ``scripts/sram_clock_gates.tcl`` on the top's final netlist: all 10
-       SRAM clock pins are driven straight from their own ICG. The idle-power
+     - ``scripts/sram_clock_gates.tcl`` on the top's final netlist (r09):
+       all 10 SRAM clock pins are driven straight from their own ICG (ICGx3
+       since r09, for the slew at the pin). The idle-power
        measurement is not run.
    * - 8
      - Tap 5 on symbols 0 and 1 needs symbols 16 and 17 of the previous word,
@@ -111,12 +116,14 @@ First review
      - minor
      - The atom is re-registered beside the banks, and about 2,000 hold
        buffers are budgeted at the top.
-     - Open. The top took 9,077 hold buffers in r05 and 11,448 in r07
-       (7,976 after the tree, where repair stopped at its buffer limit, 2,040
-       in a second round and 1,432 at global route), far above the 2,000
-       budgeted. Nearly all sit on scan inputs between flops of different
-       clock branches. Fast-corner hold after global routing in r07 is
-       -57.0 ps (``runs/r07_top_rebuild.rst``).
+     - Open. The top took 9,077 hold buffers in r05, 11,448 in r07 and
+       13,144 in r09, where the first repair round after the tree stopped at
+       the resizer's buffer limit. Ordering the top's chains by clock leaf
+       (r09) took the scan inputs nearly out of the hold misses; most misses
+       are on data inputs of the bank registers and on the register port's
+       inputs, where the top's core-clock branches arrive apart. Sign-off
+       hold at FF on r09 is -68.6 ps on 80 endpoints
+       (``runs/r09_top_leaves.rst``).
 
 Second review
 =============

@@ -101,3 +101,13 @@ report after global routing.
      - 0
      - 9,487.3
      - ``r08_channel_eco.rst``
+   * - r09
+     - top
+     - GDS, sign-off (drc and some timing checks unfinished)
+     - -140.7
+     - -2,066
+     - -68.6
+     - 0
+     - 0
+     - 5,190.5
+     - ``r09_top_leaves.rst``
