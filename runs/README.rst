@@ -103,7 +103,7 @@ report after global routing.
      - ``r08_channel_eco.rst``
    * - r09
      - top
-     - GDS, sign-off (drc and some timing checks unfinished)
+     - GDS, sign-off
      - -140.7
      - -2,066
      - -68.6

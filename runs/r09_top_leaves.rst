@@ -91,8 +91,14 @@ electrical              104 pins over 320 ps at SS, worst 351.5 ps at
                         gates pass.
 ======================  ===========================================================
 
-When this record was written, clocks, sdc, constrained, exceptions, routing,
-levels and record of the first run and drc of the second had not finished.
+Later in the same runs: routing, constrained, exceptions, goals and drc pass
+(drc in 8,074 s). ``clocks`` is open on CORE_CLK port skew only (172.0 ps at
+SS against 41.7 ps, 610 of 1,148 port registers; ``u_regs.wdata_q[12]`` at
+923.9 ps against a mean of 751.9 ps); clock-pin slew passes. ``sdc`` is open
+on the PHY and partition scan budgets (a ``tool:`` row). ``levels`` failed
+only on the pending row for the partition's whole run, which now passes, and
+``record`` is open. The first run's verdict was SIGNOFF FAIL (21 passed;
+failed ir and levels on removed rows).
 
 Own scripts
 ===========

@@ -55,6 +55,7 @@ found failing stands in `signoff/pending` with its figure.
 | Top hold buffers | about 2,000 | 13,144 | `runs/r09_top_leaves.rst` |
 | Top signal slew, SS | at most 320 ps | 351.5 ps (104 pins) | sign-off `electrical` |
 | Top IR drop | at most 1% | passes (VDD and VSS) | sign-off `ir` |
+| Top DRC and LVS | no violation | pass | sign-off `drc`, `lvs` |
 | Core-clock insertion and skew through the hierarchy, SS | under 600 ps and 100 ps | 983.5 ps and 261.6 ps | `scripts/flat_timing.sh` |
 | SLVT share | at most 25% | 0.19% (partition), 9.4% (top) | `scripts/layout_metrics.tcl` |
 | Scan chains shifted on the final netlists | every chain | 8 of 8 (partition, r08), 36 of 36 (top, r09) | `scripts/scan_shift_sim.sh` |
@@ -67,14 +68,15 @@ partition views of r08.
 
 On the top (r09) sign-off passed lock, design, bench, coverage, mutants,
 gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
-power, corners, parasitics and lvs. It failed `slack` (setup -140.7 ps at SS,
-hold -68.6 ps at FF, and the scan_shift mode, which sign-off times by the
-partitions' functional views), `electrical` (104 pins over the slew limit at
-SS) and `ir` only on the pending row of the VSS drop of r05, which r09 no
-longer has (the row is removed). When these results were recorded, the first
-run had not finished clocks, sdc, constrained, exceptions, routing, levels and
-record, and the second run had not finished drc; their pending rows still
-carry the figures of r07 or the reasons from before. Flat timing on r09 reads
+routing, power, corners, parasitics, constrained, exceptions, goals, drc and
+lvs. It left open `slack` (setup -140.7 ps at SS, hold -68.6 ps at FF, and the
+scan_shift mode, which sign-off times by the partitions' functional views),
+`clocks` (CORE_CLK port registers up to 172.0 ps from their mean at SS;
+clock-pin slew now passes), `electrical` (104 pins over the slew limit at
+SS), `sdc` (the budgets that count from registers inside the partitions, a
+`tool:` row) and `record`. It failed `ir` and `levels` only on pending rows
+of misses that r09 no longer has (the VSS drop of r05, and the partition's
+whole run, which now passes); both rows are removed. Flat timing on r09 reads
 -140.7 ps setup at SS, -75.8 ps hold at FF on the register port's inputs, and
 983.5 ps core-clock insertion.
 
@@ -84,7 +86,8 @@ and branches, in CI), TAPS set from the first cell count, the four-state
 simulation, routing and GDS at both levels with no violation left by the
 router, the partition's whole sign-off (with an ECO stage on the routed
 database), the scan shift simulation of every chain at both levels, and at
-the top sign-off's LVS, grid, IR, crossings, power and the netlist checks.
+the top sign-off's DRC, LVS, routing, grid, IR, crossings, power, constraint
+and exception checks, clock-pin slew and the netlist checks.
 
 Open:
 
@@ -94,7 +97,7 @@ Open:
   off the first path.
 - Top hold and clock balance: the core clock reaches the top's registers
   through about 960 ps of insertion at SS and the partitions' registers much
-  earlier, and the core clock's port registers spread over 98 ps or more
+  earlier, and the core clock's port registers spread up to 172.0 ps
   around their mean. Hold repair stops at the resizer's buffer limit
   (13,144 hold buffers), and the register port's inputs miss hold at FF.
   Ordering the chains by clock leaf took the scan inputs out of the hold
