@@ -25,7 +25,8 @@ proc group_summary {delay corner} {
   set lines {}
   foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] {
     set slack [get_property $path slack]
-    set group [get_property [get_property $path endpoint_clock] full_name]
+    set clock [get_property $path endpoint_clock]
+    set group [expr {$clock in {"" NULL} ? "unclocked" : [get_property $clock full_name]}]
     lappend lines [format "  %-10s %-4s %-3s %9.1f ps  %s -> %s" $group $delay $corner \
       $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
