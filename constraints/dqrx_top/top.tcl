@@ -62,6 +62,14 @@ if {$mode eq "scan_shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Slew limit on every pin, the partitions' and SRAMs' pins too. Their views
+# give their pins no limit of their own, so on build r11 the top left the
+# 600 um nets from the register port to u_ch3 unbuffered over their last
+# 230 um: 515 ps of slew at u_ch3/ctl_addr[4], where the partition's first
+# cell reads it, and 115 ps of setup time in the partition's view. The
+# limit is the kit's own for its cells.
+set_max_transition 320 [current_design]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load [expr {$mode eq "scan_shift" ? 8 : 4}] [get_ports {phy_code*}]
