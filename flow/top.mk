@@ -35,11 +35,15 @@ TOP_CHANNEL_LEF := $(TOP_CHANNEL_DIR)/dqrx_channel.lef
 TOP_CHANNEL_ARRIVAL := $(patsubst %,$(TOP_CHANNEL_DIR)/dqrx_channel_%_arrival.tcl,SS TT FF)
 ifeq ($(TOP_CHANNEL_SOURCE),abstract)
 TOP_CHANNEL_VIEWS := $(patsubst %,$(TOP_CHANNEL_DIR)/dqrx_channel_%.lib,SS FF) $(TOP_CHANNEL_ARRIVAL)
-TOP_SHIFT_PREFIX := dqrx_channel_
+TOP_SHIFT_PREFIX := dqrx_channel_shift_
 else
 TOP_CHANNEL_VIEWS := $(patsubst %,$(TOP_CHANNEL_DIR)/dqrx_channel_%.lib,SS FF shift_SS shift_FF) $(TOP_CHANNEL_ARRIVAL)
 TOP_SHIFT_PREFIX := dqrx_channel_shift_
 endif
+# The partition's scan shift views, which the scan-clock balancing stage and
+# the placed scan_shift report read (make shift-views-channel writes the
+# abstract's)
+TOP_SHIFT_VIEWS := $(patsubst %,$(TOP_CHANNEL_DIR)/$(TOP_SHIFT_PREFIX)%.lib,SS FF)
 ifeq ($(TOP_CHANNEL_SOURCE),abstract)
 TOP_CHANNEL_STAMPED := $(wildcard $(TOP_CHANNEL_LEF) $(TOP_CHANNEL_VIEWS))
 TOP_CHANNEL_BUILT :=
@@ -100,6 +104,7 @@ $(eval $(call top_stamp,place,flow/top/place.tcl $(TOP_SETUP) $(TOP_SDC)))
 $(eval $(call top_stamp,cts,flow/top/cts.tcl flow/top/trunk.tcl flow/top/split_leaves.tcl flow/top/restitch.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED)))
 $(eval $(call top_stamp,balance,flow/top/balance.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED)))
 $(eval $(call top_stamp,repair,flow/top/cts_repair.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED)))
+$(eval $(call top_stamp,shift,flow/top/shift_balance.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED) $(wildcard $(TOP_SHIFT_VIEWS))))
 $(eval $(call top_stamp,grt,flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC)))
 $(eval $(call top_stamp,route,flow/top/detail_route.tcl $(TOP_SETUP)))
 $(eval $(call top_stamp,eco,flow/top/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED)))
@@ -166,7 +171,7 @@ $(TOP_DIR)/dqrx_top.png: $(TOP_DIR)/3_place.odb flow/top/picture.tcl
 	$(call top_openroad,3_picture,flow/top/picture.tcl,QT_QPA_PLATFORM=offscreen,-gui)
 
 # Clock trees, core-clock balancing and repair at the slow and fast corners
-cts-top: $(TOP_DIR)/4_cts.odb
+cts-top: $(TOP_DIR)/4_shift.odb
 
 $(TOP_DIR)/4_tree.odb: $(TOP_DIR)/3_place.odb $(TOP_DIR)/stamps/cts.md5
 	$(call top_openroad,4_tree,flow/top/cts.tcl)
@@ -177,10 +182,15 @@ $(TOP_DIR)/4_balanced.odb: $(TOP_DIR)/4_tree.odb $(TOP_DIR)/stamps/balance.md5
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_balanced.odb $(TOP_DIR)/stamps/repair.md5
 	$(call top_openroad,4_cts,flow/top/cts_repair.tcl)
 
+# Scan-clock balancing in scan shift, with the partition's shift views
+$(TOP_DIR)/4_shift.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/stamps/shift.md5
+	$(call top_openroad,4_shift,flow/top/shift_balance.tcl,TOP_CHANNEL_LIB_SLOW=$(word 1,$(TOP_SHIFT_VIEWS)) \
+	  TOP_CHANNEL_LIB_FAST=$(word 2,$(TOP_SHIFT_VIEWS)))
+
 # Global and detailed routing
 route-top: $(TOP_DIR)/5_route.odb
 
-$(TOP_DIR)/5_grt.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/stamps/grt.md5
+$(TOP_DIR)/5_grt.odb: $(TOP_DIR)/4_shift.odb $(TOP_DIR)/stamps/grt.md5
 	$(call top_openroad,5_grt,flow/top/global_route.tcl)
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_grt.odb $(TOP_DIR)/stamps/route.md5

@@ -1,7 +1,7 @@
 # Top-level global routing, repair and antennas
 
 source [file join [file dirname [info script]] setup.tcl]
-top_load $top_dir/4_cts.odb
+top_load $top_dir/4_shift.odb
 set ::clock_tree_built 1
 top_read_sdc high_rate
 set_wire_rc -clock -layer $clock_wire_layer

@@ -11,6 +11,13 @@
 # that branches at the outer gaps, one buffer every hop. The balancing
 # stage then delays whichever side is earlier, the top's clock mux or each
 # partition's pin.
+#
+# The partitions' scan clock pins get a trunk of the same shape, rooted
+# beside the top's scan-clock NAND, so that in shift they meet SCAN_CLK as
+# late as the top's registers do through the mux and the core tree. On build
+# r11 they hung on the port's net and sign-off read scan_shift hold at
+# -463.2 ps at SS_shift from u_ch0's atoms into the bank registers (u_ch0,
+# nearest the scan clock port, worst; u_ch1 -264.1 ps).
 
 set trunk_cell BUFx16f_ASAP7_75t_L
 # Longest wire between two trunk buffers, in um
@@ -50,7 +57,6 @@ proc hops {from to} {
 }
 
 # The partitions, their pins and the gap between the middle two
-set pin_x {}
 set boxes {}
 foreach n {0 1 2 3} {
   set inst [$block findInst u_ch$n]
@@ -60,79 +66,156 @@ foreach n {0 1 2 3} {
   set box [$inst getBBox]
   dict set boxes $n [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
     [expr {[$box yMin] / double($dbu)}]]
-  set pin_box [[$inst findITerm core_clk] getBBox]
-  dict set pin_x $n [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 }
 set gap_x [expr {([lindex [dict get $boxes 1] 1] + [lindex [dict get $boxes 2] 0]) / 2.0}]
 
-# The spine runs in the port band's upper rows, just under the pins
+# The spines run in the port band's upper rows, just under the pins
 set band_group [$block findGroup port_band]
 if {$band_group eq "NULL"} {
   error "top: the port band group is missing"
 }
 set partition_bottom [lindex [dict get $boxes 0] 2]
-set spine_y [expr {$partition_bottom - 2 * $row_height}]
 
-# Root beside the port, one row under the clock mux
-set port_net [[$block findBTerm core_clk] getNet]
-lassign [[$block findInst u_core_nand_func.u_nand] getLocation] mux_x mux_y
-set root_x [expr {$mux_x / double($dbu)}]
-set root_y [expr {$mux_y / double($dbu) - $row_height}]
-set net [trunk_buffer core_clk_partition_buffer $port_net $root_x $root_y]
-set trunk_cells [list core_clk_partition_buffer]
-
-# Down the gap to the band. The root's short run across to the gap needs no
-# buffer of its own.
-set step 0
-foreach y [hops $root_y $spine_y] {
-  set net [trunk_buffer core_trunk_gap_[incr step] $net $gap_x $y]
-  lappend trunk_cells core_trunk_gap_$step
-}
-set spine_root $net
-
-# Spine each way to the gap between the outer two partitions of its side,
-# then a branch to each of their pins, so that every pin has the same
-# number of buffers and about the same wire behind it (with a buffer at each
-# pin on the way instead, the inner pins came 104 ps ahead of the outer
-# ones, and the delay cells that the balancing stage then put at the inner
-# pins found room only about 90 um away, at the partitions' edges).
-set spine_cells {}
-foreach {side pair} {west {0 1} east {2 3}} {
-  lassign $pair left right
-  set branch_x [expr {([lindex [dict get $boxes $left] 1] + [lindex [dict get $boxes $right] 0]) / 2.0}]
-  set net $spine_root
-  set step 0
-  foreach point [hops $gap_x $branch_x] {
-    set name core_trunk_${side}_[incr step]
-    set net [trunk_buffer $name $net $point $spine_y]
-    lappend spine_cells $name
+# A trunk from a net to one pin of each partition: a root buffer at a
+# location, a chain down the gap to the band, and a spine each way to the gap
+# between the outer two partitions of its side, then a branch to each of
+# their pins, so that every pin has the same number of buffers and about the
+# same wire behind it (with a buffer at each pin on the way instead, the
+# inner pins came 104 ps ahead of the outer ones, and the delay cells that
+# the balancing stage then put at the inner pins found room only about 90 um
+# away, at the partitions' edges). The root's short run across to the gap
+# needs no buffer of its own. Offset moves the chain and the branches east
+# and rows moves the spine down, so that two trunks lie side by side.
+# Returns the trunk's buffers.
+proc top_partition_trunk {root_name prefix source_net root_x root_y pin_name offset rows} {
+  global block boxes gap_x partition_bottom row_height band_group
+  set spine_y [expr {$partition_bottom - $rows * $row_height}]
+  set chain_x [expr {$gap_x + $offset}]
+  set pin_x {}
+  foreach n {0 1 2 3} {
+    set pin_box [[[$block findInst u_ch$n] findITerm $pin_name] getBBox]
+    dict set pin_x $n [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   }
-  set branch_net $net
-  foreach n $pair {
-    set net $branch_net
+
+  set net [trunk_buffer $root_name $source_net $root_x $root_y]
+  set cells [list $root_name]
+  set step 0
+  foreach y [hops $root_y $spine_y] {
+    set net [trunk_buffer ${prefix}_gap_[incr step] $net $chain_x $y]
+    lappend cells ${prefix}_gap_$step
+  }
+  set spine_root $net
+
+  set spine_cells {}
+  foreach {side pair} {west {0 1} east {2 3}} {
+    lassign $pair left right
+    set branch_x [expr {([lindex [dict get $boxes $left] 1] + [lindex [dict get $boxes $right] 0]) / 2.0 + $offset}]
+    set net $spine_root
     set step 0
-    foreach point [hops $branch_x [dict get $pin_x $n]] {
-      set name core_trunk_u_ch${n}_[incr step]
+    foreach point [hops $chain_x $branch_x] {
+      set name ${prefix}_${side}_[incr step]
       set net [trunk_buffer $name $net $point $spine_y]
       lappend spine_cells $name
     }
-    set pin [[$block findInst u_ch$n] findITerm core_clk]
-    if {[$pin getNet] ne "NULL"} {
-      error "top: u_ch$n/core_clk is already connected to [[$pin getNet] getName]"
+    set branch_net $net
+    foreach n $pair {
+      set net $branch_net
+      set step 0
+      foreach point [hops $branch_x [dict get $pin_x $n]] {
+        set name ${prefix}_u_ch${n}_[incr step]
+        set net [trunk_buffer $name $net $point $spine_y]
+        lappend spine_cells $name
+      }
+      set pin [[$block findInst u_ch$n] findITerm $pin_name]
+      if {[$pin getNet] ne "NULL"} {
+        error "top: u_ch$n/$pin_name is already connected to [[$pin getNet] getName]"
+      }
+      $pin connect $net
     }
-    $pin connect $net
   }
-}
-foreach name $spine_cells {
-  $band_group addInst [$block findInst $name]
-}
-lappend trunk_cells {*}$spine_cells
+  foreach name $spine_cells {
+    $band_group addInst [$block findInst $name]
+  }
+  lappend cells {*}$spine_cells
 
-# Stop unless every pin hangs on the trunk
+  # Stop unless every pin hangs on the trunk
+  foreach n {0 1 2 3} {
+    set net [[[$block findInst u_ch$n] findITerm $pin_name] getNet]
+    if {$net eq "NULL" || ![string match ${prefix}_* [$net getName]]} {
+      error "top: u_ch$n/$pin_name is not on the trunk"
+    }
+  }
+  puts "top: partition $pin_name trunk of [llength $cells] buffers, hop $::trunk_hop um"
+  return $cells
+}
+
+# Core clock: root beside the port, one row under the clock mux, spine two
+# rows under the pins
+set port_net [[$block findBTerm core_clk] getNet]
+lassign [[$block findInst u_core_nand_func.u_nand] getLocation] mux_x mux_y
+set trunk_cells [top_partition_trunk core_clk_partition_buffer core_trunk $port_net \
+  [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) - $row_height}] core_clk 0.0 2]
+
+# Scan clock: the scan clock pins leave whatever net repair built from the
+# port, and the trunk takes SCAN_CLK where the top's own scan-clock NAND takes
+# it, its root three rows under that NAND, the chain and branches 3 um east
+# of the core clock's and the spine four rows under the pins. Buffers that
+# fed only those pins are removed.
+set scan_nand [$block findInst u_core_nand_scan.u_nand]
+set scan_net [[$scan_nand findITerm A] getNet]
+set seen_port 0
+set trace $scan_net
+for {set depth 0} {$depth < 40} {incr depth} {
+  if {"scan_clk" in [lmap bterm [$trace getBTerms] {$bterm getName}]} {
+    set seen_port 1
+    break
+  }
+  set driver [$trace getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+  set trace [[[$driver getInst] findITerm A] getNet]
+  if {$trace eq "NULL"} break
+}
+if {!$seen_port} {
+  error "top: u_core_nand_scan.u_nand/A does not lead back to the scan_clk port through buffers"
+}
+set pending {}
 foreach n {0 1 2 3} {
-  set net [[[$block findInst u_ch$n] findITerm core_clk] getNet]
-  if {$net eq "NULL" || ![string match core_trunk_* [$net getName]]} {
-    error "top: u_ch$n/core_clk is not on the trunk"
+  set pin [[$block findInst u_ch$n] findITerm scan_clk]
+  if {[$pin getNet] ne "NULL"} {
+    lappend pending [[$pin getNet] getName]
+  }
+  $pin disconnect
+}
+set removed 0
+while {[llength $pending]} {
+  set pending [lassign $pending name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set upstream [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$upstream ne "NULL"} {
+    lappend pending [$upstream getName]
   }
 }
-puts "top: partition trunk of [llength $trunk_cells] $trunk_cell buffers, hop $trunk_hop um"
+puts "top: $removed buffers that fed only the partitions' scan clock pins removed"
+lassign [$scan_nand getLocation] scan_x scan_y
+set scan_cells [top_partition_trunk scan_clk_partition_buffer scan_trunk $scan_net \
+  [expr {$scan_x / double($dbu)}] [expr {$scan_y / double($dbu) - 3 * $row_height}] scan_clk 3.0 4]
+# The functional modes leave SCAN_CLK untimed, so keep repair off this trunk,
+# once its supplies are connected: global_connect skips cells kept from
+# change (on the first try the balancing stage's supply check found the
+# trunk's 22 supply pins open).
+global_connect
+foreach name $scan_cells {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+lappend trunk_cells {*}$scan_cells
+puts "top: partition trunks of [llength $trunk_cells] $trunk_cell buffers"
