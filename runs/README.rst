@@ -131,3 +131,13 @@ report after global routing.
      - 0
      - 4,920.4 (top)
      - ``r11_top_trunk.rst``
+   * - r12 (trial)
+     - top
+     - scan-clock balancing stage alone on r11's repaired database, placement parasitics
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r12_shift_balance_trial.rst``

@@ -71,6 +71,26 @@ that layout. The top's figures come from the flow of commit 1b06ba2 on the
 RTL of commit 4a5ef19, timed by the sign-off configuration of commit
 ceb3066.
 
+The top's flow at the head of this tree has three changes that no build has
+yet taken to GDS, so none of the figures above comes from them: a slew limit
+of 320 ps on every pin in the top's constraints, the partitions' and SRAMs'
+pins included (their views set none, and the top left the nets into `u_ch3`
+unbuffered over their last 230 um); a trunk for the partitions' scan clock
+pins beside the core clock's, rooted at the top's scan-clock NAND
+(`flow/top/trunk.tcl`); and a scan-clock balancing stage after repair
+(`flow/top/shift_balance.tcl`, database `4_shift.odb`) that moves each
+partition's scan clock, by delay at its pin or ahead of the top's
+scan-clock NAND, to the point where the worst scan_shift hold slack of the
+paths leaving the partition and of those entering it is best at SS and FF.
+A trial of that stage alone on build r11's repaired database (its scan clock
+pins still on the port's net), on placement parasitics, took the worst
+scan_shift hold per partition from -578.3, -319.1, -30.2 and -1.2 ps to
+-73.4, -24.2, +20.3 and +8.1 ps (u_ch0 to u_ch3), with 48 buffers at the
+pins and one ahead of the NAND. Before any move the two sides' slacks at FF
+summed to +1.9, +24.4, +51.8 and +19.8 ps, and the on-chip-variation derates
+on the delay added to one side's clock take from that sum, so balancing
+alone cannot pass u_ch0; hold buffers on one side will be needed.
+
 The top's whole run (``signoff run signoff/dqrx_top.toml -j 8 --record``)
 passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 structure, crossings, placement, grid, routing, power, ir, drc, lvs, corners,
