@@ -89,7 +89,9 @@ scan_shift hold per partition from -578.3, -319.1, -30.2 and -1.2 ps to
 pins and one ahead of the NAND. Before any move the two sides' slacks at FF
 summed to +1.9, +24.4, +51.8 and +19.8 ps, and the on-chip-variation derates
 on the delay added to one side's clock take from that sum, so balancing
-alone cannot pass u_ch0; hold buffers on one side will be needed.
+alone cannot pass u_ch0; hold buffers on one side will be needed. A partial
+build of this flow, which stopped after this stage, left -32.0, -15.4, -2.4
+and -4.3 ps on placement parasitics (`runs/r12_shift_balance_trial.rst`).
 
 The top's whole run (``signoff run signoff/dqrx_top.toml -j 8 --record``)
 passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
