@@ -134,6 +134,13 @@ buffers ahead of the scan-clock NAND and 7 at the pins. Worst scan_shift hold
 per partition afterwards, placement parasitics: -32.0, -15.4, -2.4 and
 -4.3 ps (u_ch0 to u_ch3, all at FF).
 
+The build then finished global routing before the session ended. Its repair
+there ended at setup -141.2 ps at SS (start -182.9 ps at
+u_regs.ctl_req[3]; worst at the end u_regs.ctl_wdata[57], 109 endpoints),
+against -88.8 ps at the same point of r11. The paths were not read before the
+session ended, so it is not yet known whether the slew limit, the synthesis
+difference or the new stage caused the change.
+
 The stage's report of that build::
 
   before balancing (placement parasitics)
