@@ -36,3 +36,9 @@ name = "SCAN_CLK"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# outline at 58% utilization: 9,487 um2 of standard cells (final layout of
+# build r08) on a 2:1 core with its edge margins, plus 2% for closure
+[[goal]]
+figure = "die_area_um2"
+max = 17300

@@ -87,3 +87,10 @@ macro_mw = { fakeram7_64x256 = 5.0, fakeram7_128x64 = 2.0, fakeram_256x64 = 2.0 
 [[goal]]
 figure = "bench_atoms_per_32_wclk"
 min = 32.9
+
+# outline at 52% utilization: 4,920 um2 of standard cells and 13,512 um2 of
+# SRAMs (final layout of build r11) and four partitions at their 58% outline,
+# with the core's edge margins, plus 2% for closure
+[[goal]]
+figure = "die_area_um2"
+max = 171500
