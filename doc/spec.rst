@@ -635,6 +635,13 @@ to ``u_ch<n>`` and bits [35:32] to the top's own chains. In RTL the partition
 ``scan_out`` and the top's bits [35:32] are tied to 0. The flow inserts the
 chains. Shift runs at SCAN_CLK (10 ns) with 2.5 ns port budgets.
 
+Every reset (``rst_core_n`` and each ``rst_wclk_n<n>``) must be held inactive
+(high) from the first shift edge to the last, as the usual scan protocol does.
+In test mode the reset synchronizers pass their input through, so a reset that
+changed while scan shifts would clear registers in the middle of a chain. The
+``scan_shift`` constraints of both levels hold the resets at 1 by case
+analysis.
+
 
 Floorplan
 =========

@@ -113,11 +113,16 @@ if {$mode eq "scan_shift"} {
 
 # Asynchronous resets
 set resets [get_ports {rst_wclk_n rst_core_n}]
-# Bound the resets from the pins to every synchronizer, rate-mux select and
-# bypass, because they assert asynchronously to every clock.
-set_max_delay 800 -ignore_clock_latency -from $resets
-# Skip hold on the resets, because they have no clock to hold against.
-set_false_path -hold -from $resets
+if {$mode eq "scan_shift"} {
+  # Hold the resets inactive, as the shift protocol requires.
+  set_case_analysis 1 $resets
+} else {
+  # Bound the resets from the pins to every synchronizer, rate-mux select and
+  # bypass, because they assert asynchronously to every clock.
+  set_max_delay 800 -ignore_clock_latency -from $resets
+  # Skip hold on the resets, because they have no clock to hold against.
+  set_false_path -hold -from $resets
+}
 
 # Clock-domain crossings
 # Bound the rate-switch handshake between the two word clocks, because they
