@@ -56,6 +56,18 @@ failed=0
     if [ "$rc" != 0 ] && [ "$rc" != 2 ]; then
       failed=1
     fi
+
+    # Check that the run wrote every section
+    sections="setup_wns_ps hold_wns_ps setup_violating_endpoints hold_violating_endpoints partition_constraints_applied misses"
+    if [ "$mode" != scan_shift ]; then
+      sections="$sections core_clock_insertion_ps core_clock_skew_ps word_clock_insertion_ps word_clock_skew_ps"
+    fi
+    for section in $sections; do
+      if ! grep -q "^FIGURE $section " "$out/figures.txt" 2> /dev/null; then
+        echo "flat timing: $mode $corner wrote no $section figure" >&2
+        failed=1
+      fi
+    done
     if [ -s "$out/figures.txt" ]; then
       awk -v mode="$mode" -v corner="$corner" -v rc="$rc" -v elapsed="$elapsed" '
         function low(name, value) { if (!(name in worst) || value < worst[name]) worst[name] = value }

@@ -34,6 +34,7 @@ proc setting {variable default} {
 set top_dir [setting FLAT_TOP_DIR build/dqrx_top]
 set channel_dir [setting FLAT_CHANNEL_DIR build/dqrx_channel]
 set sdc_dir [setting FLAT_SDC_DIR constraints/dqrx_top]
+set channel_sdc_dir [setting FLAT_CHANNEL_SDC_DIR constraints/dqrx_channel]
 set out_dir [setting FLAT_OUT build/flat_timing/${mode}_$corner]
 set strict [expr {[setting FLAT_STRICT 0] eq "1"}]
 set channels {0 1 2 3}
@@ -55,7 +56,7 @@ foreach sram $sram_masters {
   lappend libraries $kit/$sram.lib
 }
 set inputs [list $channel_dir/6_final.v $top_dir/6_final.v $top_dir/6_final.spef \
-  $channel_dir/6_final.spef $sdc_dir/$mode.sdc]
+  $channel_dir/6_final.spef $sdc_dir/$mode.sdc $channel_sdc_dir/$mode.sdc]
 foreach file [list {*}$libraries {*}$inputs] {
   if {![file readable $file]} {
     give_up "cannot read $file"
@@ -174,24 +175,6 @@ if {[llength $loaded] || $partial} {
 }
 progress "read the parasitics, every loaded driver annotated"
 
-# Hold each partition's rate mux as its own constraints do. The top's
-# constraints stop the unused word clock at the partition's pin, which a flat
-# netlist has only as a hierarchical pin that OpenSTA cannot stop a clock at.
-foreach n $channels {
-  set rate_f [get_pins u_ch$n/u_clkroot/u_rate_f/u_nand/B]
-  set rate_h [get_pins u_ch$n/u_clkroot/u_rate_h/u_nand/B]
-  switch $mode {
-    high_rate {
-      set_case_analysis 1 $rate_f
-      set_case_analysis 0 $rate_h
-    }
-    low_rate {
-      set_case_analysis 0 $rate_f
-      set_case_analysis 1 $rate_h
-    }
-  }
-}
-
 # Read the mode's constraints with the tree built. They set globals of their
 # own (srams, word, clock), so this script keeps other names.
 set ::clock_tree_built 1
@@ -226,33 +209,110 @@ if {$mode eq "scan_shift"} {
   note "flat timing: test mode held at the test-mux pins, scan_en and test_mode ports left free"
 }
 
-# Bound each partition's own crossings as its constraints do, because the
-# top's constraints see the partition only at its pins.
+# Carry each partition's clocks, case analysis and exceptions onto its
+# instance. The top's constraints see the partition only at its pins, and a
+# flat netlist has no Liberty view to hold them. In shift, test mode stays
+# held at the test-mux pins as above, not at the partition's ports.
+source [file join [file dirname [info script]] partition_constraints.tcl]
+set held_ports [expr {$mode eq "scan_shift" ? {test_mode scan_en} : {}}]
 foreach n $channels {
-  set word [get_clocks [list WCLK_F$n WCLK_H$n]]
-  if {$mode eq "scan_shift"} {
-    set other [get_clocks SCAN_CLK]
-  } else {
-    set other [get_clocks CORE_CLK]
+  if {[catch {partition::read $channel_sdc_dir/$mode.sdc u_ch$n $held_ports} message]} {
+    give_up $message
   }
-  set_max_delay 800 -ignore_clock_latency -from $word -to $other
-  set_false_path -hold -from $word -to $other
-  set_max_delay 800 -ignore_clock_latency -from $other -to $word
-  set_false_path -hold -from $other -to $word
 }
-note "flat timing: added the partitions' rate-mux case analysis and crossing bounds (800 ps, no hold)"
+if {[catch partition::apply message]} {
+  give_up $message
+}
+foreach line $partition::records {
+  note "flat timing: $line"
+}
+dict for {command count} $partition::left {
+  note "flat timing: $count $command commands of the partition left to the top's constraints"
+}
+figure partition_constraints_applied [llength $partition::pending]
+if {![llength $partition::pending]} {
+  give_up "the partition's constraints gave nothing to apply"
+}
+progress "carried the partition's constraints onto [llength $channels] instances"
 
-# In shift the resets carry the SCAN_CLK budget of every port, counted from
-# the mean SCAN_CLK register arrival, so the SCAN_CLK to word-clock bound
-# above would also count that budget into the partitions' rate-mux
-# synchronizers, which the word clocks clock in every mode. The partition's
-# constraints bound a reset from its pin (800 ps); the top's part of the same
-# path, the same buffers and wires in every mode, is held to that bound from
-# the top's pin in the functional modes. So shift leaves the reset ports'
-# paths into the word clocks untimed here, and says so.
-if {$mode eq "scan_shift"} {
-  set_false_path -from [get_ports {rst_core_n rst_wclk_n*}] -to [get_clocks {WCLK_F* WCLK_H*}]
-  note "flat timing: shift leaves the resets' paths into the word clocks to the functional modes' 800 ps bound"
+# Measure the latency of a register's active edge, early and late, per clock
+proc active_edge {vertex} {
+  set active ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return $active
+}
+
+proc pin_latencies {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [active_edge $vertex]
+  set found [dict create]
+  if {$edge eq ""} {
+    return $found
+  }
+  foreach side {min max} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> clock mark]} {
+        continue
+      }
+      set source [expr {$mark eq "^" ? "rise" : "fall"}]
+      set latency [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $source]}]]
+      if {![dict exists $found $clock $side]} {
+        dict set found $clock $side $latency
+      } elseif {$side eq "min"} {
+        dict set found $clock $side [expr {min($latency, [dict get $found $clock $side])}]
+      } else {
+        dict set found $clock $side [expr {max($latency, [dict get $found $clock $side])}]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Find where launch and capture clock paths part
+proc clock_split {path check} {
+  set data [lreverse [lmap pin [[$path path] pins] {get_full_name $pin}]]
+  set start [get_full_name [get_property $path startpoint]]
+  set launch [lrange $data 0 [expr {[lsearch -exact $data $start] - 1}]]
+  set capture [lreverse [lmap pin [[$path target_clk_path] pins] {get_full_name $pin}]]
+  if {![llength $launch] || ![llength $capture]} {
+    return "no clock path on one side"
+  }
+  set shared 0
+  while {$shared < [llength $launch] && $shared < [llength $capture]
+         && [lindex $launch $shared] eq [lindex $capture $shared]} {
+    incr shared
+  }
+  set parted [expr {$shared ? [lindex $launch [expr {$shared - 1}]] : "the clock sources"}]
+  set cells {}
+  foreach side [list $launch $capture] {
+    set count 0
+    foreach name [lrange $side $shared end] {
+      if {[get_property [get_pins $name] direction] eq "output"} {
+        incr count
+      }
+    }
+    lappend cells $count
+  }
+  set sides [expr {$check eq "setup" ? {max min} : {min max}}]
+  set latency {}
+  foreach pin [list [lindex $launch end] [lindex $capture end]] clock [list [launch_of $path] [clock_of $path]] \
+      side $sides {
+    set found [pin_latencies [get_pins $pin]]
+    lappend latency [expr {[dict exists $found $clock $side] ? [format %.1f [dict get $found $clock $side]] : "-"}]
+  }
+  return [format "parted after %s, %d launch and %d capture cells apart, clock %s and %s ps" $parted \
+    {*}$cells {*}$latency]
 }
 
 # Report slack per capture clock
@@ -324,59 +384,19 @@ foreach {check delay} {setup max hold min} {
   set worst_paths {}
   foreach path [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
     lappend worst_paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-      [get_full_name [get_property $path endpoint]] [launch_of $path] [clock_of $path]]
+      [get_full_name [get_property $path endpoint]] [launch_of $path] [clock_of $path] $path]
   }
-  note "$check, ten worst paths (slack ps, launch -> capture, startpoint -> endpoint):"
+  note "$check, ten worst paths (slack ps, launch -> capture, startpoint -> endpoint, clock paths):"
   foreach entry [lrange [lsort -real -index 0 $worst_paths] 0 9] {
-    lassign $entry slack from to launch capture
+    lassign $entry slack from to launch capture path
     note [format "  %9.1f  %s -> %s  %s -> %s" $slack $launch $capture $from $to]
+    if {[catch {clock_split $path $check} split]} {
+      set split "clock paths not traced: $split"
+    }
+    note "             $split"
   }
 }
 progress "reported slack"
-
-# Measure the latency of a register's active edge, early and late, per clock
-proc active_edge {vertex} {
-  set active ""
-  set edges [$vertex out_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
-      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
-      break
-    }
-  }
-  $edges finish
-  return $active
-}
-
-proc pin_latencies {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set edge [active_edge $vertex]
-  set found [dict create]
-  if {$edge eq ""} {
-    return $found
-  }
-  foreach side {min max} {
-    set paths [$vertex path_iterator $edge $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> clock mark]} {
-        continue
-      }
-      set source [expr {$mark eq "^" ? "rise" : "fall"}]
-      set latency [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $source]}]]
-      if {![dict exists $found $clock $side]} {
-        dict set found $clock $side $latency
-      } elseif {$side eq "min"} {
-        dict set found $clock $side [expr {min($latency, [dict get $found $clock $side])}]
-      } else {
-        dict set found $clock $side [expr {max($latency, [dict get $found $clock $side])}]
-      }
-    }
-    $paths finish
-  }
-  return $found
-}
 
 # Sort the register clock pins by clock and region. The rate mux's own flops
 # run on the raw clocks ahead of the mux and are listed apart.
