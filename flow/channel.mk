@@ -56,6 +56,7 @@ $(eval $(call channel_stamp,global,flow/channel/global_place.tcl $(CHANNEL_SETUP
 $(eval $(call channel_stamp,place,flow/channel/place.tcl flow/channel/stitch.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
 $(eval $(call channel_stamp,cts,flow/channel/cts.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
 $(eval $(call channel_stamp,balance,flow/channel/balance.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
+$(eval $(call channel_stamp,restitch,flow/channel/restitch.tcl $(CHANNEL_SETUP)))
 $(eval $(call channel_stamp,repair,flow/channel/cts_repair.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
 $(eval $(call channel_stamp,shift,flow/channel/shift_repair.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
 $(eval $(call channel_stamp,grt,flow/channel/global_route.tcl $(CHANNEL_SETUP) $(CHANNEL_SDC)))
@@ -120,7 +121,10 @@ $(CHANNEL_DIR)/4_tree.odb: $(CHANNEL_DIR)/3_place.odb $(CHANNEL_DIR)/stamps/cts.
 $(CHANNEL_DIR)/4_balanced.odb: $(CHANNEL_DIR)/4_tree.odb $(CHANNEL_DIR)/stamps/balance.md5
 	$(call channel_openroad,4_balanced,flow/channel/balance.tcl)
 
-$(CHANNEL_DIR)/4_cts.odb: $(CHANNEL_DIR)/4_balanced.odb $(CHANNEL_DIR)/stamps/repair.md5
+$(CHANNEL_DIR)/4_restitch.odb: $(CHANNEL_DIR)/4_balanced.odb $(CHANNEL_DIR)/stamps/restitch.md5
+	$(call channel_openroad,4_restitch,flow/channel/restitch.tcl)
+
+$(CHANNEL_DIR)/4_cts.odb: $(CHANNEL_DIR)/4_restitch.odb $(CHANNEL_DIR)/stamps/repair.md5
 	$(call channel_openroad,4_cts,flow/channel/cts_repair.tcl)
 
 # Global and detailed routing

@@ -32,8 +32,8 @@ esac
 
 build_root=${BUILD:-build}
 build=$build_root/scan_sim/$level
-channel_report=${SCAN_CHANNEL_REPORT:-$build_root/dqrx_channel/reports/3_scan_chains.rpt}
-top_report=${SCAN_TOP_REPORT:-$build_root/dqrx_top/reports/3_scan_chains.rpt}
+channel_report=${SCAN_CHANNEL_REPORT:-$build_root/dqrx_channel/reports/4_scan_chains.rpt}
+top_report=${SCAN_TOP_REPORT:-$build_root/dqrx_top/reports/4_scan_chains.rpt}
 time_limit=${SCAN_TIME_LIMIT:-3600}
 started=$(date +%s)
 mkdir -p "$build"

@@ -3,7 +3,7 @@
 source flow/channel/setup.tcl
 
 read_kit_corners
-read_db $build_dir/4_balanced.odb
+read_db $build_dir/4_restitch.odb
 set_wire_estimates
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
