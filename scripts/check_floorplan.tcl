@@ -166,7 +166,7 @@ foreach {name pattern} $fences {
       && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
     set overlaps [expr {[$bbox xMax] > [$box xMin] && [$bbox xMin] < [$box xMax] \
       && [$bbox yMax] > [$box yMin] && [$bbox yMin] < [$box yMax]}]
-    if {[string match $pattern [$inst getName]]} {
+    if {[regexp $pattern [$inst getName]]} {
       incr members
       if {!$inside} {
         lappend outside [$inst getName]

@@ -124,12 +124,16 @@ for {set pin 0} {$pin < $dq_pins} {incr pin} {
   place_pin_row $names south $low [expr {$low + $slice_width}]
 }
 set centre [expr {$die_width / 2}]
-place_pin_row {rst_wclk_n wclk_h wclk_f scan_clk core_clk rst_core_n} south \
+place_pin_row {rst_wclk_n wclk_h wclk_f scan_clk} south \
   [expr {$centre - $centre_gap / 2}] [expr {$centre + $centre_gap / 2}]
 
-# North edge: each atom slice above its DQ slice, control and status in the centre
+# North edge: each atom slice above its DQ slice, control and status in the
+# centre, and the core clock, its reset and the core chain's scan pins in the
+# middle of the control pins, above the core-clock registers
+set core_chain [expr {$chain_count - 1}]
 set control [concat atom_valid ctl_rate sts_rate ctl_req ctl_we [bus_bits ctl_addr 0 5] \
-  [bus_bits ctl_wdata 0 63] sts_ack [bus_bits sts_rdata 0 63] sts_wclk_reset ctl_wclk_reset_clear]
+  [bus_bits ctl_wdata 0 63] "scan_in\[$core_chain\]" rst_core_n core_clk "scan_out\[$core_chain\]" \
+  sts_ack [bus_bits sts_rdata 0 63] sts_wclk_reset ctl_wclk_reset_clear]
 set control_gap [expr {[llength $control] * $pin_pitch_tracks * [lindex [track_grid $pin_layer] 1]}]
 set atom_width [expr {($edge_high - $edge_low - $control_gap) / $dq_pins}]
 for {set pin 0} {$pin < $dq_pins} {incr pin} {
@@ -139,35 +143,82 @@ for {set pin 0} {$pin < $dq_pins} {incr pin} {
 }
 place_pin_row $control north [expr {$centre - $control_gap / 2}] [expr {$centre + $control_gap / 2}]
 
-# West edge: test controls, then each chain's input and output from south to north
+# West edge: test controls, then each word chain's input and output from
+# south to north
 set test_pins {test_mode scan_en}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+for {set chain 0} {$chain < $core_chain} {incr chain} {
   lappend test_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_pin_row $test_pins west $core_margin [expr {$core_margin + $core_height}]
 
-# Fence the clock root at the south centre, beside its pins
-set root_insts {}
-foreach inst [$block getInsts] {
-  if {[string match u_clkroot/* [$inst getName]]} {
-    lappend root_insts $inst
-  }
-}
-set root_width 4.32
-set root_rows 6
-set root_box [list [expr {$centre - $root_width / 2}] $core_margin \
-  [expr {$centre + $root_width / 2}] [expr {$core_margin + $root_rows * $row_height}]]
-set region [odb::dbRegion_create $block clock_root]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region {*}[lmap value $root_box {expr {round($value * $dbu)}}]
-set group [odb::dbGroup_create $region clock_root]
-foreach inst $root_insts {
-  $group addInst $inst
-}
-puts "channel: [llength $root_insts] clock-root cells fenced at $root_box"
-
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Place the clock-root cells by hand in the boxes that become their fences
+# after global placement: the word-clock root at the south centre and the
+# core-clock mux at the north centre, each beside its clock pin, the mux
+# stages first in the order of the clock path. They stay fixed through global
+# placement. Left to the placer in fences, the word-root region stalled at an
+# overflow of 0.2 and global placement stopped on divergence (GPL-0307) once
+# the core mux had a fence of its own, and a fence of fixed cells alone
+# stops it at once (GPL-0304).
+set path_order {u_rate_f u_rate_h u_rate_out u_func_w u_scan_w u_test_w u_scan_c u_func_c u_test_c}
+set root_cells [dict create clock_root {} core_root {}]
+foreach stage $path_order {
+  set inst [$block findInst u_clkroot/$stage/u_nand]
+  if {$inst ne "NULL"} {
+    dict lappend root_cells [root_fence_of [$inst getName]] $inst
+  }
+}
+set others {}
+foreach inst [$block getInsts] {
+  if {[string match u_clkroot/* [$inst getName]] && $inst ni [dict get $root_cells [root_fence_of [$inst getName]]]} {
+    lappend others [list [$inst getName] $inst]
+  }
+}
+foreach entry [lsort -index 0 $others] {
+  set inst [lindex $entry 1]
+  dict lappend root_cells [root_fence_of [$inst getName]] $inst
+}
+dict for {name box} [root_fence_boxes] {
+  set insts [dict get $root_cells $name]
+  set low_x [expr {round([lindex $box 0] * $dbu)}]
+  set high_x [expr {round([lindex $box 2] * $dbu)}]
+  set low_y [expr {round([lindex $box 1] * $dbu)}]
+  set high_y [expr {round([lindex $box 3] * $dbu)}]
+  foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $low_y || [$row_box yMax] > $high_y} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set x [expr {[$row_box xMin] + (($low_x - [$row_box xMin] + $site - 1) / $site) * $site}]
+    while {[llength $insts]} {
+      set inst [lindex $insts 0]
+      set width [[$inst getMaster] getWidth]
+      set end [expr {$x + $width}]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other isPlaced] && [$other_box yMin] == [$row_box yMin] && [$other_box xMin] < $end && [$other_box xMax] > $x} {
+          set x [expr {[$row_box xMin] + (([$other_box xMax] - [$row_box xMin] + $site - 1) / $site) * $site}]
+          set end [expr {$x + $width}]
+        }
+      }
+      if {$end > $high_x} {
+        break
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      set x $end
+      set insts [lrange $insts 1 end]
+    }
+  }
+  if {[llength $insts]} {
+    utl::error FLW 711 "[llength $insts] cells do not fit in the $name fence"
+  }
+  puts "channel: [llength [dict get $root_cells $name]] clock-root cells fixed in the $name box $box"
+}
 
 # Record the floorplan
 set file [open $build_dir/reports/2_floorplan.rpt w]

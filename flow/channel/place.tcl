@@ -8,6 +8,7 @@ read_mode_sdc high_rate
 set_wire_estimates
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+create_root_fences
 
 # Free the scan enable in this session, because the resizer leaves a net
 # under case analysis unbuffered and scan_en reaches every scan flop. It is

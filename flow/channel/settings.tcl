@@ -27,6 +27,10 @@ set pin_pitch_tracks 3
 set dq_pins 8
 set centre_gap 2.0
 
+# Clock roots: the core-clock mux is fenced at the north edge, the rest of
+# the root at the south
+set core_root_cells {^u_clkroot/u_(scan|func|test)_c/}
+
 # Power grid and routing
 set top_routing_layer M6
 set clock_wire_layer M5

@@ -133,18 +133,59 @@ proc report_corner_slack {file} {
   }
 }
 
-# Move repair buffers of the clock root into its fence, because new cells
-# join no group and would otherwise stay where the placer put them.
+# Boxes of the clock-root fences in um: the word-clock root at the south
+# centre and the core-clock mux at the north centre, beside their pins
+proc root_fence_boxes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+  set width 4.32
+  set height [expr {6 * 0.270}]
+  set bottom [expr {[$core yMin] / double($dbu)}]
+  set top [expr {[$core yMax] / double($dbu)}]
+  return [dict create \
+    clock_root [list [expr {$centre - $width / 2}] $bottom [expr {$centre + $width / 2}] [expr {$bottom + $height}]] \
+    core_root [list [expr {$centre - $width / 2}] [expr {$top - $height}] [expr {$centre + $width / 2}] $top]]
+}
+
+proc root_fence_of {name} {
+  global core_root_cells
+  return [expr {[regexp $core_root_cells $name] ? "core_root" : "clock_root"}]
+}
+
+# Fence the clock roots where the floorplan placed their cells
+proc create_root_fences {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name box} [root_fence_boxes] {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    odb::dbGroup_create $region $name
+  }
+  foreach inst [$block getInsts] {
+    if {[string match u_clkroot/* [$inst getName]]} {
+      [$block findGroup [root_fence_of [$inst getName]]] addInst $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Move repair buffers of the clock roots into their fences, because new
+# cells join no group and would otherwise stay where the placer put them.
 proc fence_root_buffers {} {
   set block [ord::get_db_block]
-  set region [$block findRegion clock_root]
-  set group [$block findGroup clock_root]
-  set box [lindex [$region getBoundaries] 0]
   foreach inst [$block getInsts] {
-    if {[string match u_clkroot/* [$inst getName]] && [$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-      $inst setLocation [$box xMin] [$box yMin]
-      puts "channel: [$inst getName] moved into the clock-root fence"
+    set name [$inst getName]
+    if {![string match u_clkroot/* $name] || [$inst getGroup] ne "NULL"} {
+      continue
     }
+    set fence [root_fence_of $name]
+    set box [lindex [[$block findRegion $fence] getBoundaries] 0]
+    [$block findGroup $fence] addInst $inst
+    $inst setLocation [$box xMin] [$box yMin]
+    puts "channel: $name moved into the $fence fence"
   }
 }

@@ -10,10 +10,11 @@ set target_aspect 2.0
 set aspect_tolerance 0.02
 
 # Pin sides and layers
+# A port takes the last side whose pattern it matches
 set side_ports {
-  south {phy_sample* phy_code* phy_valid wclk_f wclk_h core_clk scan_clk rst_wclk_n rst_core_n}
-  north {atom_data* atom_valid ctl_* sts_*}
+  south {phy_sample* phy_code* phy_valid wclk_f wclk_h scan_clk rst_wclk_n}
   west {scan_in* scan_out* scan_en test_mode}
+  north {atom_data* atom_valid ctl_* sts_* core_clk rst_core_n {scan_in\[7\]} {scan_out\[7\]}}
 }
 set side_layers {south {M5 M3} north {M5 M3} west {M4}}
 set main_pin_layer M5
@@ -24,8 +25,12 @@ set slice_buses {phy_sample phy_code atom_data}
 set centre_ports {wclk_f wclk_h core_clk scan_clk rst_wclk_n rst_core_n}
 set centre_window 10.0
 
-# Keep-outs: the clock root's fence at the south centre, holding its cells alone
-set fences {clock_root u_clkroot/*}
+# Keep-outs: the word-clock root's fence at the south centre and the core-clock
+# mux's at the north centre, each holding its cells alone (regular expressions)
+set fences {
+  clock_root {^u_clkroot/(?!u_(scan|func|test)_c/)}
+  core_root {^u_clkroot/u_(scan|func|test)_c/}
+}
 
 # Macros and their allowed orientations
 set macro_count 0

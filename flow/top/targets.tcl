@@ -26,7 +26,7 @@ set centre_ports {core_clk}
 set centre_window 2.0
 
 # Keep-outs: the south band holds the PHY port buffers alone
-set fences {port_band band_*}
+set fences {port_band {^band_}}
 
 # Macros: four partitions, eight banks, the store and the log
 set macro_count 14
