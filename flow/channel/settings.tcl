@@ -44,6 +44,28 @@ set sync_first_stage {/meta[^/]*$}
 # Placement
 set place_density 0.66
 
+# Clock trees: the word-clock root buffer sits beside the last mux stage, its
+# input load close to that of the stage before
+set word_root_buffer BUFx12f_ASAP7_75t_L
+
+# Clock trees: every clock gate becomes the stronger LVT gate
+set clock_gate_cell ICGx2_ASAP7_75t_L
+
+# Clock trees: the FIFO store gates and the history gate, whose registers
+# span the die, get one copy per region
+set gate_clone_patterns {u_fifo/g_entry* u_adapt/u_icg_history/*}
+set gate_clone_regions 4
+
+# Clock trees: word-clock gates hang on trunk buffers, up to ten gates of a
+# 45 um area each, fed by one spine buffer per half of the die
+set gate_trunk_pitch 45.0
+set gate_trunk_fanout 10
+set gate_trunk_buffer BUFx12f_ASAP7_75t_L
+set gate_spine_buffer BUFx24_ASAP7_75t_L
+
+# Clock trees: load cells that trim the rate-mux pulse, per stage
+set rate_trim_loads {u_rate_f INVx3_ASAP7_75t_SL u_rate_out INVx3_ASAP7_75t_SL}
+
 # Routing
 set bottom_routing_layer M2
 set bottom_clock_layer M4
