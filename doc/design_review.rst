@@ -185,3 +185,200 @@ part of the specification.
        the port branch. The specification budgets idle power by register
        group.
      - The idle-power measurement is not run.
+
+Review of the changes from the routed builds
+============================================
+
+Four changes were reviewed against the plan's corrections from the routed
+builds: the partition's core clock on its north edge with the top's new
+trunk, the control stage ``g_ctl[n]`` with the registered reload decision,
+the read-return skid rule, and the resets held in ``scan_shift``. The
+read-return cases were simulated on ``dqrx_rr`` alone with Icarus (random
+and fixed patterns of ``atom_valid`` and ``rr_ready``, five seeds, about
+24,000 atoms each). The handshake cases were worked by hand and checked
+against the top-level testbench (``signoff run --only lock,design,bench``,
+24 of 24 items passed on the changed RTL). No layout was built for this
+review, so the clock figures below rest on r08 and r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The atom's launch and capture clocks still share no path. The
+       partitions' trunk starts at a root buffer on the ``core_clk`` port
+       net, beside the top's clock mux, while the atom registers beside the
+       banks (the holding registers in ``u_rr<n>``) hang on the top's tree
+       behind ``u_core_nand_out``. The two paths part at the port, so a
+       spine running beside those registers adds no common path, and the
+       5% derate acts on both whole insertions. At r11's flat insertion at
+       FF (462.7 ps) that is about 0.05 x 2 x 462.7 = 46 ps of hold
+       pessimism on each of the 2,048 holding-register data inputs, before
+       the 10 ps uncertainty. At 600 ps and SS it costs about 60 ps of setup.
+     - serious
+     - Drive the partitions' trunk from the top's clock mux output, and
+       clock each channel's holding registers from the spine tap above its
+       partition, through a delay matched to the partition's insertion from
+       its ``core_clk`` pin. The common point of the atom path then moves
+       to that tap. The scan-clock trunk must meet the same tap arrival in
+       shift.
+     - Flat timing on the next top build, with the common point of the
+       worst atom hold paths reported, and the hold-buffer table grouped by
+       launch and capture registers. Open
+   * - 2
+     - The clock budgets are not shared out between the levels, although
+       the plan's corrections say the specification does so. Its clock
+       budget table gives only the totals, so neither level has a figure of
+       its own to meet. The figures that exist miss the total: the
+       partition's core-clock insertion was 379.6 ps in r08 and r11's trunk
+       reached the partitions' pins 304.3 ps after the port, 683.9 ps in
+       all. Flat, r11 measured 708.7 ps and 124.0 ps of skew at SS against
+       600 ps and 100 ps. The move shortens both parts, because the trunk
+       no longer crosses the die twice and the partition's core mux now
+       sits beside its core registers. Whether it fits is unknown.
+     - serious
+     - Write each level's share as a limit that its own run checks. For
+       example: partition, from ``core_clk`` through its mux to every
+       core register, at most 330 ps with 50 ps of skew; top, from the port
+       to each partition pin, at most 250 ps, with the four pins within
+       10 ps; the top's own registers within 20 ps of the partitions'
+       register window on either side. The totals are then 580 ps and
+       100 ps. The word clock crosses the top on one unbranched wire per
+       channel, so give the top 30 ps of the 420 ps and all 80 ps of skew
+       to the partition. This change does not affect the word clock.
+     - The partition's own clock report from its ``core_clk`` pin, the
+       top's trunk report at each pin, and flat timing for the totals.
+       Open
+   * - 3
+     - SCAN_CLK reaches the core mux from the south pin across the
+       partition's height (about 88.6 um). In shift, the core chain's
+       registers now get SCAN_CLK later than the word chains' registers by
+       that run, and the partition's shift view gives one ``scan_clk`` pin
+       for both groups. The top's scan-trunk balancing and the ECO's hold
+       delay on ``scan_in[7]`` (r10: -34.5 ps at FF into ``u_ch0``) were set
+       against the old arrival. Every shift path between a partition and
+       the top (atoms, status and control) starts or ends at a core
+       register. ``scan_in[7]`` and ``scan_out[7]`` now sit at the north
+       centre, up to about 700 um of route from the west-edge ports for
+       ``u_ch3``.
+     - minor
+     - Balance the top's scan trunk against the SCAN_CLK arrival at the
+       partition's core registers, which the shift view must report
+       separately from the word registers. Place a buffer on the run to
+       the core mux in the floorplan script, so its delay does not depend
+       on repair.
+     - Sign-off's hold at ``SS_shift`` and ``FF_shift`` at the top, flat
+       ``scan_shift`` timing, and the 36-chain scan shift simulation on the
+       rebuilt netlists. Open
+   * - 4
+     - The control stage was worked for a write and a read. ``take`` is
+       high in core cycle T, ``sts_ack`` in T+1, ``u_regs`` drops
+       ``ctl_req`` at the end of T+1 and ``g_ctl[n]`` at the end of T+2. The
+       partition therefore sees the request in T+1 and T+2. In T+2
+       ``ack_seen`` still shows ``ack_level`` as sampled at the end of T, and
+       ``ack_level`` can fall only after the request has been seen low in the
+       word clock. A second accept is therefore impossible, whatever the
+       clock ratio. The fastest next request (sequencer in S_SAVE) reaches
+       the partition in T+5. A word-clock reset during an access blocks
+       ``accept`` and ``take`` through ``core_flush_n``. The request stays in
+       ``g_ctl[n]`` and completes after the reset. A core reset clears
+       ``g_ctl[n]`` with the register port and the sequencer. Back-to-back
+       accesses load the request fields while the request is high, and
+       ``ctl_load`` never falls in a cycle with a request up.
+     - not a fault
+     - None. The rate switch stopped adaptation for at most 19.0 new-clock
+       cycles over 10 switches with the stage (64 allowed), which matches
+       the specification's estimate of about 20. Add a testbench assertion
+       that ``accept`` never rises in the two cycles after ``sts_ack``.
+     - ``regs``, ``resets``, ``rate_switch``, ``wclk_reset_reload`` (pass)
+   * - 5
+     - The store and log selects now favour the register port when both
+       ``ce`` are high (``reg_store_ce ? port : sequencer``). The
+       specification gives the sequencer priority. The two cannot meet.
+       ``reg_store_ce`` is set only in S_DECODE with ``seq_busy`` and
+       ``reload_want`` low, the sequencer can start only from the port's own
+       command or a reload in that cycle, and ``reg_claim`` holds a reload
+       off for the next two. Nothing checks this, so a later change to
+       either state machine would let a sequencer write fall silently to
+       the port's address.
+     - minor
+     - Add a testbench assertion that ``reg_store_ce`` and
+       ``seq_store_ce`` (and the two log enables) are never high together.
+     - ``regs``, ``training``, ``rate_switch`` with the assertion. Open
+   * - 6
+     - ``reload_pending`` lags the status by one cycle. Suppose a write
+       clearing AUTO_RELOAD is performed at the end of cycle D and a
+       channel's status sets in D. A reload then starts in D+1, the cycle
+       in which ``reg_ack`` reports the write. In the same way a RATE or
+       TRAIN_START write decoded in D is accepted, and its procedure runs
+       ahead of the reload. Neither order is visible to a master, since the
+       word-clock reset is asynchronous. Still, the collision table has no
+       row for AUTO_RELOAD. A reload of a wrong channel from a stale
+       ``reload_pending`` cannot occur, because a channel's status clears
+       four cycles after its reload starts and a reload lasts far longer.
+     - minor
+     - Add a row to the interface's collision table: an AUTO_RELOAD write
+       and a channel's ``sts_wclk_reset`` setting in one cycle leave the
+       order free.
+     - A ``wclk_reset_reload`` case that clears AUTO_RELOAD around a
+       word-clock reset. Open
+   * - 7
+     - Read-return skid, simulated. Of about 24,000 landings per seed,
+       none found the skid full, so the tail entry is free whenever an atom
+       lands, as the credit rule implies. All combinations of 0 or 1 skid
+       entries with ``rr_ready`` low or high at a landing were covered, and
+       2 entries with either ``rr_ready``. Every run kept atom order and
+       held ``rr_valid`` and ``rr_data`` until the transfer, with
+       ``rr_ready`` held, toggled every cycle, at 60% and at 99%. With
+       ``rr_ready`` low and an atom every cycle, 131 atoms were accepted
+       and the 132nd dropped. OVERFLOW counted it at the end of the cycle
+       after arrival. After a reset in mid-stall no stale atom came out.
+     - not a fault
+     - None. Note that every landing now clocks one 256-bit skid entry,
+       and that the output gate stays open through a stall with the skid
+       occupied. That raises full-load power but leaves idle power
+       unchanged. Add the free-tail check to the testbench as an assertion.
+     - ``stall``, ``workload`` (pass), idle-power measurement (not run)
+   * - 8
+     - ``rr_valid`` has a synchronous reset. It therefore stays high until
+       the first ``core_clk`` edge after ``rst_core_n`` asserts (seen in the
+       simulation above). The interface says it is low while
+       ``rst_core_n`` is active. This predates the skid change.
+     - minor
+     - State in the interface that ``rr_valid`` is low from the first
+       ``core_clk`` edge after ``rst_core_n`` asserts.
+     - ``resets``
+   * - 9
+     - Resets in ``scan_shift``. The reason that the specification gives
+       does not hold. A scan flop's synchronous reset sits in front of D,
+       which ``scan_en`` deselects, so a reset that toggles during shift
+       clears no chain register. In shift a reset reaches only the rate-mux
+       select flops on the raw PHY clocks, whose output the test mux
+       blocks, the bypassed reset synchronizers and ICG enables that
+       ``test_en`` holds open. The case analysis therefore removes only
+       paths that cannot disturb shift, among them the -3.77 ns path from
+       ``rst_wclk_n`` to the rate-mux select. Nothing depends on resets
+       toggling. The scan shift simulation ties every reset to 1 at both
+       levels, and the partitions' shift views and the top hold them at 1
+       alike. Capture is not one of the three modes and is not timed. In
+       capture, the bypassed synchronizers make each reset pin a
+       combinational input to every synchronous reset and gate enable of
+       its domain.
+     - minor
+     - Correct the reason in the specification's Scan section. Extend the
+       rule to the whole of test mode (shift and capture), and state that
+       capture is not timed.
+     - Scan shift simulation (resets at 1), sign-off's ``sdc`` and
+       ``constrained`` checks at both levels in ``scan_shift``
+
+After the review, the specification's Scan section took the corrected reason
+and rule of finding 9, its sequencer paragraph and the interface's collision
+table took findings 5 and 6, and the interface states the ``rr_valid`` reset
+behaviour of finding 8. Findings 1, 2 and 3 stay open until a build of both
+levels with the changes is timed flat, and the assertions proposed in
+findings 4, 5 and 7 are not yet in the testbench.

@@ -282,7 +282,8 @@ any cycle and need not wait for ``rr_valid<n>``. Neither output depends on
 ``rr_ready<n>`` in the same cycle. With ``rr_ready<n>`` held high the channel
 returns one atom a cycle, and no atom is lost or repeated with any pattern of
 ``rr_ready<n>`` as long as no overflow is counted. Atoms of a channel leave in
-the order of arrival. ``rr_valid<n>`` is low while ``rst_core_n`` is active.
+the order of arrival. ``rr_valid<n>`` is low from the first ``core_clk`` edge
+after ``rst_core_n`` asserts until the reset ends.
 
 Atom port
 ---------
@@ -311,9 +312,13 @@ Control port
 
 The control port between the top and a partition follows the same rule with
 ``ctl_req``, ``ctl_we``, ``ctl_addr``, ``ctl_wdata``, ``sts_ack`` and
-``sts_rdata``. Inside, the request crosses to the word clock by a four-phase
-handshake. No access is performed or acknowledged while either side is in
-reset, and a pending request completes after the reset ends.
+``sts_rdata``, except that the partition also ignores ``ctl_req`` in the cycle
+after ``sts_ack``. Its next request is taken no earlier than two cycles after
+``sts_ack``, so the top, which registers the request once more beside the
+partition, may drop ``ctl_req`` one cycle late. Inside, the request crosses to
+the word clock by a four-phase handshake. No access is performed or
+acknowledged while either side is in reset, and a pending request completes
+after the reset ends.
 
 ``sts_wclk_reset`` is set while the synchronized word-clock reset is active and
 after a core reset. ``ctl_wclk_reset_clear`` clears it only when the
@@ -649,3 +654,7 @@ resource, or says that the order is free.
        carries one access at a time.
    * - ``ctl_wclk_reset_clear`` while the word-clock reset is active
      - Ignored. ``sts_wclk_reset`` stays set.
+   * - Write of AUTO_RELOAD that clears it in the cycle in which a
+       partition's ``sts_wclk_reset`` is set
+     - The order is free. The reload decision is registered, so a reload may
+       start in the cycle after the write, while the write is acknowledged.

@@ -103,6 +103,8 @@ gearbox must therefore sustain one word a core cycle, less one cycle for every
    * - ``dqrx_regs`` (``u_regs``)
      - register port, top registers, windows onto the partitions, the store
        and the log
+   * - control registers (``g_ctl[0]`` to ``g_ctl[3]`` in ``dqrx_top``)
+     - the control inputs of each partition, registered beside its pins
    * - ``dqrx_seq`` (``u_seq``)
      - store init, training, rate switch, reload after a word-clock reset
    * - ``dqrx_rr`` (``u_rr0`` to ``u_rr3``)
@@ -313,7 +315,9 @@ sequencer clears all 128 entries (about 130 core cycles) and then sets
 
 The sequencer runs one procedure at a time: store init, training, a rate
 switch or a reload. On the store and the log it has priority over the
-register port.
+register port: the port accesses them only while the sequencer is idle, so
+the two never enable the store or the log in the same cycle, and the shared
+pins follow the port's own access flags.
 
 Training sweep
 --------------
@@ -372,7 +376,8 @@ counted in the new word clock, from the cycle in which FREEZE_SAVE freezes
 adaptation to the first accumulator update from the loaded state. Steps 1 and 5
 lie outside this window. Inside it are the FREEZE_SAVE acknowledgement, the
 rate-mux hand-over, the ``sts_rate`` synchronizer, the LOAD_RELEASE access and
-the first update. By count of their synchronizer stages this is about 20
+the first update, with the top's control registers on ``ctl_rate`` and on the
+request. By count of their synchronizer stages this is about 20
 cycles of WCLK_F after a switch to the high rate, an estimate that the
 50-switch netlist simulation measures.
 
@@ -410,10 +415,19 @@ whenever ``rr_ready`` is high.
 The banks and the holding registers hold 128 atoms. An atom that arrives when
 128 are held is dropped and counted in ``OVERFLOW[n]``. Atoms already read out
 into the output register and its two skid entries are not part of the 128, so
-with ``rr_ready`` held low a channel takes 131 atoms before it drops one. SRAM read data is used
+with ``rr_ready`` held low a channel takes 131 atoms before it drops one. A
+dropped atom is counted in the cycle after it arrives. SRAM read data is used
 only in the cycle after the read, because the kit's model gives unknown data
 while ``ce`` is low. ``rr_data`` and ``rr_valid`` leave from a registered skid
 buffer, which gives one atom a cycle while ``rr_ready`` is high.
+
+``rr_ready`` reaches only the D inputs of registers, never a clock gate's
+enable, because a gate's clock pin sits well ahead of its registers in the
+tree. Every atom that lands from a bank is written into the free skid entry,
+whether it is pushed or goes straight to the output register, so the skid
+gates open on the landing alone. The output register's gate opens whenever an
+atom waits (landing or in the skid), and ``rr_ready`` decides at the
+register's D whether it loads or holds.
 
 
 Resets
@@ -552,6 +566,17 @@ data and raises an acknowledge level. That level returns through a
 ``dqrx_sync2`` and the core side pulses ``sts_ack``. The word-clock side drops
 its acknowledge when it sees the request low.
 
+The top registers ``ctl_req``, ``ctl_we``, ``ctl_addr``, ``ctl_wdata``,
+``ctl_rate`` and ``ctl_wclk_reset_clear`` of each partition once more beside
+the partition's pins (``g_ctl[n]``), so the wire from the register port and
+the sequencer has a cycle of its own. The partition therefore sees each of
+them one cycle late, and a request drops one cycle after the ``sts_ack``
+cycle. That late drop is safe because the partition accepts a request only
+while its synchronized acknowledge is low, and that synchronizer still holds
+the acknowledge in the cycle after ``sts_ack``, whatever the clock ratio. The
+stage adds one core cycle to every partition access from the register port or
+the sequencer.
+
 
 Idle gating
 ===========
@@ -589,8 +614,11 @@ ICG test enable is ``test_mode | scan_en``.
      - ICG on the port branch (new atom, reset)
    * - atom register beside the banks, holding registers
      - ICG (atom valid, holding register loaded or emptied, reset)
-   * - skid entry and read-return port register ``rr_data``
-     - ICG on the port branch (load, reset)
+   * - skid entry
+     - ICG on the port branch (atom landing at its entry, reset)
+   * - read-return port register ``rr_data``
+     - ICG on the port branch (atom landing or in the skid, reset), with
+       ``rr_ready`` choosing load or hold at D
    * - every SRAM clock pin
      - own ICG (``ce`` of the access, reset)
 
@@ -636,11 +664,13 @@ to ``u_ch<n>`` and bits [35:32] to the top's own chains. In RTL the partition
 chains. Shift runs at SCAN_CLK (10 ns) with 2.5 ns port budgets.
 
 Every reset (``rst_core_n`` and each ``rst_wclk_n<n>``) must be held inactive
-(high) from the first shift edge to the last, as the usual scan protocol does.
-In test mode the reset synchronizers pass their input through, so a reset that
-changed while scan shifts would clear registers in the middle of a chain. The
-``scan_shift`` constraints of both levels hold the resets at 1 by case
-analysis.
+(high) while scan shifts and in capture, as the usual scan protocol does. The
+functional resets are synchronous and enter each flop ahead of its D input,
+which ``scan_en`` deselects in shift, so a reset that toggled in shift would
+not disturb a chain. Holding the resets removes only paths that cannot
+disturb shift, such as a reset reaching the partitions' rate-mux
+synchronizers. The ``scan_shift`` constraints of both levels hold the resets
+at 1 by case analysis. Capture is not a timed mode.
 
 
 Floorplan

@@ -411,14 +411,16 @@ module dqrx_regs #(
   end
 
 
-  // share the store and the log, sequencer first
-  assign store_ce = seq_busy ? seq_store_ce : reg_store_ce;
-  assign store_we = seq_busy ? seq_store_we : we_q;
-  assign store_addr = seq_busy ? seq_store_addr : addr_q[7:1];
-  assign store_wdata = seq_busy ? seq_store_wdata : {wdata_q, stage};
-  assign log_ce = seq_busy ? seq_log_ce : reg_log_ce;
-  assign log_we = seq_busy;
-  assign log_addr = seq_busy ? seq_log_addr : addr_q[8:1];
+  // Share the store and the log, steered by the port's own access flags. The
+  // port reaches them only while the sequencer is idle, so these flags select
+  // exactly as seq_busy would whenever ce is high, with far less fanout.
+  assign store_ce = reg_store_ce | seq_store_ce;
+  assign store_we = reg_store_ce ? we_q : seq_store_we;
+  assign store_addr = reg_store_ce ? addr_q[7:1] : seq_store_addr;
+  assign store_wdata = reg_store_ce ? {wdata_q, stage} : seq_store_wdata;
+  assign log_ce = reg_log_ce | seq_log_ce;
+  assign log_we = !reg_log_ce;
+  assign log_addr = reg_log_ce ? addr_q[8:1] : seq_log_addr;
   assign log_wdata = seq_log_wdata;
 
 endmodule

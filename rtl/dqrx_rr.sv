@@ -21,6 +21,7 @@ module dqrx_rr (
   logic         full;
   logic         accept;
   logic         drop;
+  logic         dropped;
 
   // holding register of each bank
   logic [1:0]   hold_valid;
@@ -51,7 +52,8 @@ module dqrx_rr (
   logic [255:0] land_data;
 
   // output register and skid entries
-  logic         out_load;
+  logic         out_take;
+  logic         out_enable;
   logic         out_clk;
   logic [255:0] out_next;
   logic         out_valid_next;
@@ -217,7 +219,6 @@ module dqrx_rr (
 
   end
 
-  assign out_load = load_if[rr_ready];
   assign skid_push = push_if[rr_ready];
   assign out_valid_next = valid_if[rr_ready];
   assign skid_head_next = head_if[rr_ready];
@@ -250,9 +251,14 @@ module dqrx_rr (
                     ({256{out_from_skid1}} & skid_data[1]) |
                     ({256{out_from_land}} & land_data);
 
+  // Write every landing atom into the free skid entry at the tail, pushed or
+  // not, so the skid gates take no enable from rr_ready. The tail entry is
+  // free whenever an atom lands, because the credit keeps the output register,
+  // the skid and the landing atom to three places and the skid is empty while
+  // the output register is.
   for (genvar i = 0; i < 2; i++) begin : g_skid
 
-    assign skid_load[i] = skid_push & (skid_tail == i[0]);
+    assign skid_load[i] = land_valid & (skid_tail == i[0]);
 
     // clear the entry in reset through the zero landing data
     dqrx_icg u_skid_icg (
@@ -272,27 +278,44 @@ module dqrx_rr (
 
   end
 
+  // Open the output gate whenever an atom waits, and let rr_ready pick load or
+  // hold at the register's D. A gate's clock pin sits well ahead of its
+  // registers, so the port input cannot reach the enable in time.
+  assign out_enable = skid_any | land_valid;
+  assign out_take = !rr_valid | rr_ready | !rst_n;
+
   // output register, cleared in reset through the zero landing data
   dqrx_icg u_out_icg (
     .clk(clk),
-    .en(out_load | !rst_n),
+    .en(out_enable | !rst_n),
     .test_en(test_en),
     .gclk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    rr_data <= out_next;
+    if (out_take) begin
+      rr_data <= out_next;
+    end
   end
 
-  // count dropped atoms
+  // Count a dropped atom one cycle later. atom_valid arrives late from the
+  // partition, and the counter sits beside the register port's read mux.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= 1'b0;
+    end else begin
+      dropped <= drop;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= 16'd0;
       drop_sticky <= 1'b0;
     end else if (drop_clear) begin
-      drop_count <= {15'd0, drop};
-      drop_sticky <= drop;
-    end else if (drop) begin
+      drop_count <= {15'd0, dropped};
+      drop_sticky <= dropped;
+    end else if (dropped) begin
       drop_sticky <= 1'b1;
       if (drop_count != 16'hFFFF) begin
         drop_count <= drop_count + 16'd1;

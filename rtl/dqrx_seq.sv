@@ -158,6 +158,7 @@ module dqrx_seq #(
   // code masks
   logic [63:0]  enable_mask;
   logic [1:0]   reload_channel;
+  logic         reload_pending;
   logic         rate_reached;
 
   function automatic logic [63:0] put_field(input logic [63:0] word, input logic [1:0] which,
@@ -215,7 +216,17 @@ module dqrx_seq #(
     end
   end
 
-  assign reload_want = (state == S_IDLE) & auto_reload & (sts_wclk_reset != 4'd0);
+  // Register the reload decision. The status comes from beside the partitions,
+  // and reload_want steers the register port's load enables in its own cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reload_pending <= 1'b0;
+    end else begin
+      reload_pending <= auto_reload & (sts_wclk_reset != 4'd0);
+    end
+  end
+
+  assign reload_want = (state == S_IDLE) & reload_pending;
   assign rate_reached = (sts_rate[channel] == rate_target);
   assign log_addr = step_index;
   assign log_wdata = log_word;

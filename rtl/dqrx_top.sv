@@ -73,6 +73,12 @@ module dqrx_top (
   logic [3:0]   sts_wclk_reset;
   logic [3:0]   sts_rate_q;
   logic [3:0]   sts_wclk_reset_q;
+  logic [3:0]   chan_rate;
+  logic [3:0]   chan_wclk_reset_clear;
+  logic [3:0]   chan_req;
+  logic         chan_we [4];
+  logic [5:0]   chan_addr [4];
+  logic [63:0]  chan_wdata [4];
 
   // atoms
   logic [3:0]   atom_valid;
@@ -164,6 +170,49 @@ module dqrx_top (
     .rst_out_n(rst_n)
   );
 
+  // partition control stage
+  // Register the control inputs of each partition beside its pins, so the
+  // wire from the register port and the sequencer gets a cycle of its own.
+  // The partition sees a request one cycle later and sees it drop one cycle
+  // after sts_ack, a cycle in which its acknowledge synchronizer still blocks
+  // a new accept. The request fields load only while their own channel's
+  // request is up, which also keeps synthesis from merging the four copies.
+  for (genvar n = 0; n < 4; n++) begin : g_ctl
+    logic        rate;
+    logic        wclk_reset_clear;
+    logic        req;
+    logic        we;
+    logic [5:0]  addr;
+    logic [63:0] wdata;
+
+    always_ff @(posedge core_root) begin
+      if (!rst_n) begin
+        rate <= 1'b0;
+        wclk_reset_clear <= 1'b0;
+        req <= 1'b0;
+        we <= 1'b0;
+        addr <= 6'd0;
+        wdata <= 64'd0;
+      end else begin
+        rate <= ctl_rate[n];
+        wclk_reset_clear <= ctl_wclk_reset_clear[n];
+        req <= ctl_req[n];
+        if (ctl_req[n]) begin
+          we <= ctl_we;
+          addr <= ctl_addr;
+          wdata <= ctl_wdata;
+        end
+      end
+    end
+
+    assign chan_rate[n] = rate;
+    assign chan_wclk_reset_clear[n] = wclk_reset_clear;
+    assign chan_req[n] = req;
+    assign chan_we[n] = we;
+    assign chan_addr[n] = addr;
+    assign chan_wdata[n] = wdata;
+  end
+
   // channel partitions
 
   dqrx_channel u_ch0 (
@@ -182,16 +231,16 @@ module dqrx_top (
     .phy_code(phy_code0),
     .atom_data(atom_data[0]),
     .atom_valid(atom_valid[0]),
-    .ctl_rate(ctl_rate[0]),
+    .ctl_rate(chan_rate[0]),
     .sts_rate(sts_rate[0]),
-    .ctl_req(ctl_req[0]),
-    .ctl_we(ctl_we),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
+    .ctl_req(chan_req[0]),
+    .ctl_we(chan_we[0]),
+    .ctl_addr(chan_addr[0]),
+    .ctl_wdata(chan_wdata[0]),
     .sts_ack(sts_ack[0]),
     .sts_rdata(sts_rdata[63:0]),
     .sts_wclk_reset(sts_wclk_reset[0]),
-    .ctl_wclk_reset_clear(ctl_wclk_reset_clear[0])
+    .ctl_wclk_reset_clear(chan_wclk_reset_clear[0])
   );
 
   dqrx_channel u_ch1 (
@@ -210,16 +259,16 @@ module dqrx_top (
     .phy_code(phy_code1),
     .atom_data(atom_data[1]),
     .atom_valid(atom_valid[1]),
-    .ctl_rate(ctl_rate[1]),
+    .ctl_rate(chan_rate[1]),
     .sts_rate(sts_rate[1]),
-    .ctl_req(ctl_req[1]),
-    .ctl_we(ctl_we),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
+    .ctl_req(chan_req[1]),
+    .ctl_we(chan_we[1]),
+    .ctl_addr(chan_addr[1]),
+    .ctl_wdata(chan_wdata[1]),
     .sts_ack(sts_ack[1]),
     .sts_rdata(sts_rdata[127:64]),
     .sts_wclk_reset(sts_wclk_reset[1]),
-    .ctl_wclk_reset_clear(ctl_wclk_reset_clear[1])
+    .ctl_wclk_reset_clear(chan_wclk_reset_clear[1])
   );
 
   dqrx_channel u_ch2 (
@@ -238,16 +287,16 @@ module dqrx_top (
     .phy_code(phy_code2),
     .atom_data(atom_data[2]),
     .atom_valid(atom_valid[2]),
-    .ctl_rate(ctl_rate[2]),
+    .ctl_rate(chan_rate[2]),
     .sts_rate(sts_rate[2]),
-    .ctl_req(ctl_req[2]),
-    .ctl_we(ctl_we),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
+    .ctl_req(chan_req[2]),
+    .ctl_we(chan_we[2]),
+    .ctl_addr(chan_addr[2]),
+    .ctl_wdata(chan_wdata[2]),
     .sts_ack(sts_ack[2]),
     .sts_rdata(sts_rdata[191:128]),
     .sts_wclk_reset(sts_wclk_reset[2]),
-    .ctl_wclk_reset_clear(ctl_wclk_reset_clear[2])
+    .ctl_wclk_reset_clear(chan_wclk_reset_clear[2])
   );
 
   dqrx_channel u_ch3 (
@@ -266,16 +315,16 @@ module dqrx_top (
     .phy_code(phy_code3),
     .atom_data(atom_data[3]),
     .atom_valid(atom_valid[3]),
-    .ctl_rate(ctl_rate[3]),
+    .ctl_rate(chan_rate[3]),
     .sts_rate(sts_rate[3]),
-    .ctl_req(ctl_req[3]),
-    .ctl_we(ctl_we),
-    .ctl_addr(ctl_addr),
-    .ctl_wdata(ctl_wdata),
+    .ctl_req(chan_req[3]),
+    .ctl_we(chan_we[3]),
+    .ctl_addr(chan_addr[3]),
+    .ctl_wdata(chan_wdata[3]),
     .sts_ack(sts_ack[3]),
     .sts_rdata(sts_rdata[255:192]),
     .sts_wclk_reset(sts_wclk_reset[3]),
-    .ctl_wclk_reset_clear(ctl_wclk_reset_clear[3])
+    .ctl_wclk_reset_clear(chan_wclk_reset_clear[3])
   );
 
   // read-return buffers

@@ -26,6 +26,11 @@ reason from a report, a review or a failing test. Changes since the freeze:
 |---|---|
 | The top registers `sts_rate` and `sts_wclk_reset` of every partition before the register port and the sequencer decode them (`rtl/dqrx_top.sv`). | Top sign-off `slack`, high_rate, SS: setup -640.7 ps from `u_ch2/sts_wclk_reset` into the enable of `u_regs.u_ctl_icg`, and -394.6 ps from `u_ch3/sts_rate` into `u_seq.part_addr[0]`. Both cross up to 700 um of the die and then several gate levels in one core-clock cycle. |
 | The partition request registers `ctl_we`, `ctl_addr` and `ctl_wdata` of the register port take a load enable on the ungated core clock in place of their own clock gate `u_ctl_icg` (`rtl/dqrx_regs.sv`), as the specification's clock table puts register-port registers on the ungated branch. | Top sign-off `slack`, high_rate, SS, build r09: setup -140.7 ps from `sts_wclk_reset_q[3]` into the enable of `u_regs.u_ctl_icg`, whose clock pin sits near the root of the tree and so takes the enable several hundred ps before the registers' leaves. |
+| The top registers every partition's control inputs (`ctl_req`, `ctl_we`, `ctl_addr`, `ctl_wdata`, `ctl_rate`, `ctl_wclk_reset_clear`) once more beside its pins, in `g_ctl[0]` to `g_ctl[3]` (`rtl/dqrx_top.sv`), which adds one core cycle to each partition access. | Top sign-off `slack`, high_rate, SS, build r11: setup -90.4 ps from `u_regs.ctl_addr[4]` into `u_ch3` (`ctl_wdata[58]` -73.7 ps, 59 endpoints) and -60.2 ps from `u_seq.ctl_rate[3]` into `u_ch3`, about 640 um of wire in the part of the cycle that the partition's 400 ps input budget leaves. |
+| The sequencer registers its reload decision (`u_seq.reload_pending`, `rtl/dqrx_seq.sv`). | Top flow timing at global route, partial build r12e, SS: setup -160.5 ps from `sts_wclk_reset_q[3]` through `u_seq.reload_want` and `ctl_load` into the load enable of the 71 `u_regs.ctl_*` registers, 410 ps of it spent distributing the enable. |
+| The read-return unit writes every landing atom into its free skid entry and opens the output clock gate whenever an atom waits, with `rr_ready` choosing load or hold at the register's D (`rtl/dqrx_rr.sv`). | Top sign-off `slack`, high_rate, SS, build r11: setup -73.0 ps from `rr_ready3` into the enable of `u_rr3.g_skid[0].u_skid_icg` (-71.4 ps `g_skid[1]`, -63.6 ps `u_out_icg`), because a gate's clock pin sits 240 to 290 ps ahead of its registers. |
+| The read-return unit counts a dropped atom one cycle after it arrives (`u_rrN.dropped`, `rtl/dqrx_rr.sv`). | Top build r11: setup -124 ps at global route (-5.4 ps at sign-off, SS) from `u_ch3/atom_valid` into `u_rr3.drop_count`, about 640 um from `u_ch3`. |
+| The register port steers the shared store and log pins by its own access flags `reg_store_ce` and `reg_log_ce` instead of `u_seq.busy` (`rtl/dqrx_regs.sv`). | Top sign-off `slack`, high_rate, SS, build r11: setup -32.5 ps from `u_seq.busy` into `u_state_ram.u_ram/wd_in[41]`, and -46.4 ps from `u_seq.busy` into `u_regs.ctl_req[0]`; `busy` selected every bit of the store, log and request muxes. |
 
 ## Status
 
