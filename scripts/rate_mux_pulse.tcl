@@ -10,6 +10,8 @@ foreach variable {PULSE_DIR PULSE_CORNER PULSE_MODE} {
   }
 }
 set corner $::env(PULSE_CORNER)
+# Narrowest phase that the PHY accepts, in ps
+set pulse_bound 458.0
 set mode $::env(PULSE_MODE)
 set ::env(CHANNEL_DIR) $::env(PULSE_DIR)
 source flow/channel/setup.tcl
@@ -64,3 +66,21 @@ foreach stage $stages {
     $stage $from_rise $from_fall $high $distortion]
 }
 puts [format "FIGURE rate_mux_distortion_%s_%s_ps %.1f" $mode $corner $worst]
+
+# Judge the low phase where the clock leaves the rate mux and the test mux.
+# The stages between them carry the clock inverted, and a pair of inverting
+# stages cancels part of each other's distortion.
+set low_phase Inf
+foreach stage {u_clkroot/u_rate_out/u_nand/Y u_clkroot/u_test_w/u_nand/Y} {
+  set pin [get_pins $stage]
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {$rise in {"" INF -INF} || $fall in {"" INF -INF}} {
+    puts "rate mux pulse: $stage has no arrival in $mode"
+    exit 1
+  }
+  set low_phase [expr {min($low_phase, $period - ($fall - $rise))}]
+}
+puts [format "FIGURE rate_mux_low_phase_%s_%s_ps %.2f" $mode $corner $low_phase]
+puts [format "rate mux pulse: low phase %.2f ps against %.1f ps, %s" $low_phase $pulse_bound \
+  [expr {$low_phase >= $pulse_bound ? "met" : "MISSED"}]]
