@@ -679,18 +679,12 @@ Floorplan
 Partition
 ---------
 
-The partition's area follows from its cell estimate.
-
-::
-
-    cells         26,000 x 0.17 um2           = 4,420 um2
-    tree, repair  4,420 x 1.15                = 5,083 um2
-    outline       5,083 / 0.58                = 8,764 um2
-    2:1 outline   sqrt(8,764 / 2) = 66.2 um,  so about 132 x 66 um
-
-The estimate gives about 132 um by 66 um at 58% utilization. The first
-synthesis gave 7,322 um2 of cells without synthesis buffers, so the flow sizes
-the core from that figure instead.
+The plan estimated the partition at 26,000 cells of 0.17 um2, which gives
+about 132 um by 66 um at 58% utilization. The design holds more flip-flops
+than that estimate counted (8,411 in a partition, 6,142 in the top), and it
+synthesizes to 59,952 cells at TAPS = 2 (7,322 um2 without synthesis
+buffers). That count is the planned size; nothing is padded or cut to move
+it. The flow sizes the core from the synthesized area.
 
 ::
 
@@ -698,14 +692,23 @@ the core from that figure instead.
     tree, repair  7,935 x 1.15                = 9,125 um2
     outline       9,125 / 0.58                = 15,733 um2
     2:1 outline   177.12 x 88.56 um on the site and row grid
+    die           179.28 x 90.72 um           = 16,264 um2 (limit 17,300 um2)
+
+Build r08 ended with 72,063 cells and 9,473 um2 of standard cells (60.5%),
+because the repair after the tree took 11,856 hold buffers on scan inputs
+that joined two clock leaves. The chains are now restitched by leaf after
+the tree, which took that repair to 4,717 buffers on r10's placement.
 
 The partition's long edge is on the PHY. It is built as eight vertical pin
 slices in DQ order along the south edge. Each slice holds its pin's 63 sample
 pins and 35 code pins, its input register, decoders, adaptation loops and counters, so no
 PHY wire crosses a slice. The FIFO storage, the gearbox and the core-side
 control form a band along the north edge, and each slice's atom bits leave
-above it. The word-clock root sits at the south centre beside the clock pins.
-The partition routes on M1 to M6 and brings its supply up to M6.
+above it. The word-clock root sits at the south centre beside the word-clock
+pins. ``core_clk``, ``rst_core_n`` and the core chain's scan pins enter in the
+middle of the north control pins, above the core-clock band, and the
+core-clock mux sits below them in a fence of its own. The partition routes on
+M1 to M6 and brings its supply up to M6.
 
 The south edge carries 504 sample pins, 280 code pins and ``phy_valid``.
 
@@ -723,7 +726,12 @@ second pin layer.
 Top
 ---
 
-The top is about 615 um by 160 um at 52% utilization. The four partitions stand
+The plan's estimate gave a top of about 615 um by 160 um at 52% utilization.
+With the partitions at their built size the top of build r11 is 804.82 by
+196.56 um (core 802.66 by 194.40 um), with 36,292 cells (about 22,000 after
+synthesis, against an estimate of 14,000) and 53.5% utilization counted with
+the SRAMs and partitions as placed area. The limit on its die area is
+171,500 um2. The four partitions stand
 in a row on the south edge above a band of about 6 um that holds the port
 buffers of the PHY ports. The routing channels between partitions are under
 12 um. Above each partition its two banks stand side by side with pins facing
@@ -731,7 +739,10 @@ inward (one in R0, one mirrored), with the read-return logic in the gap between
 them and the read-return ports straight above on the north edge. A column of
 about 45 um on the west holds the register port, the sequencer, the state store
 and the sweep log. The top routes on M1 to M7, and its M7 straps join each
-partition's M6 grid and the SRAMs' M4 pins.
+partition's M6 grid and the SRAMs' M4 pins. The partitions' core-clock trunk
+runs from the north-centre ``core_clk`` port down between the middle bank pairs
+to a spine just above the partitions, in the band beside the atom
+re-registers, and reaches each partition's north-centre ``core_clk`` pin.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -770,8 +781,8 @@ partition's M6 grid and the SRAMs' M4 pins.
 
 Two banks side by side take 66.5 um of the 132 um above a partition, which
 leaves up to 65.5 um for the read-return logic between them. With the
-partition at 177.12 x 88.56 um the same arrangement gives a top core of
-823.39 x 198.72 um, which the placed top uses.
+partition at 177.12 x 88.56 um the same arrangement gave the top core of
+802.66 x 194.40 um that build r11 used.
 
 
 Budgets
@@ -835,7 +846,69 @@ core clock (hierarchy)     under 600 ps    100 ps
 
 The word-clock insertion counts from the top port through the rate mux and the
 test mux to the registers. The core-clock figures cover the top's tree and the
-partitions' trees together.
+partitions' trees together, at SS on extracted parasitics. Each level has its
+share, which its own runs check, and flat timing checks the sum.
+
+.. list-table:: Shares by level, SS
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Insertion
+     - Skew
+   * - word clock, top port to partition pin (straight across the port band)
+     - 10 ps
+     - none
+   * - word clock, partition pin to registers
+     - 410 ps
+     - 80 ps
+   * - core clock, top port to each partition's pin (trunk)
+     - 250 ps
+     - pins within 10 ps
+   * - core clock, partition pin to registers
+     - 330 ps
+     - 50 ps
+   * - core clock, top registers
+     - within 20 ps of the partitions' registers
+     - 40 ps
+
+The partition's word-clock share is spent as follows. The figures are the
+budget and a trial build's placement of the tree, which the routed builds
+replace.
+
+.. list-table:: Word-clock tree of the partition, SS
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Part
+     - Budget
+     - Trial
+     - Levels
+   * - rate mux and test mux, pin to root buffer
+     - 100 ps
+     - 130.5 ps
+     - four NAND2x2 and two trim loads
+   * - root buffer and trunk to the clock gates
+     - 140 ps
+     - 149.6 ps
+     - root, two spine and gate-trunk buffers
+   * - clock gate
+     - 30 ps
+     - 20.5 ps
+     - ICGx2, copied per region for the FIFO store
+   * - leaves below the gate
+     - 90 ps
+     - 83.2 ps
+     - two levels
+   * - routing margin
+     - 40 ps
+     - 7.1 ps
+     -
+
+Each level has a hold-buffer budget: about 2,000 at the top, where the atom is
+re-registered beside the banks, and about 5,000 in a partition once its chains
+are ordered by clock leaf. Every run record counts them by launch and capture
+group (``scripts/hold_buffer_table.tcl``).
 
 Power and cells
 ---------------
