@@ -6,11 +6,14 @@
 # 280 ps at SS) ahead of the top's clock mux to meet it, so the top's
 # registers sat about 1 ns from the port. Here the pins, which the tree stage
 # kept off the port's net while the tree was built, get a fixed trunk: a
-# root buffer beside the port, a chain down the gap between the middle
-# partitions, and a spine along the port band under the partitions' pins
-# that branches at the outer gaps, one buffer every hop. The balancing
-# stage then delays whichever side is earlier, the top's clock mux or each
-# partition's pin.
+# root buffer beside the port, a chain down the gap between the middle bank
+# pairs, and a spine in the band between the partitions and the banks, over
+# the partitions' north-edge pins, that branches at the outer gaps, one
+# buffer every hop. The balancing stage then delays whichever side is
+# earlier, the top's clock mux or each partition's pin. On build r11 the
+# pins were on the partitions' south edge and the spine ran in the port
+# band, so the trunk crossed the die twice (about 300 ps at SS), and the
+# atoms' launch and capture clocks shared almost no path.
 #
 # The partitions' scan clock pins get a trunk of the same shape, rooted
 # beside the top's scan-clock NAND, so that in shift they meet SCAN_CLK as
@@ -65,16 +68,17 @@ foreach n {0 1 2 3} {
   }
   set box [$inst getBBox]
   dict set boxes $n [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
-    [expr {[$box yMin] / double($dbu)}]]
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 set gap_x [expr {([lindex [dict get $boxes 1] 1] + [lindex [dict get $boxes 2] 0]) / 2.0}]
 
-# The spines run in the port band's upper rows, just under the pins
+# Spines run in the port band's upper rows or just above the partitions
 set band_group [$block findGroup port_band]
 if {$band_group eq "NULL"} {
   error "top: the port band group is missing"
 }
 set partition_bottom [lindex [dict get $boxes 0] 2]
+set partition_top [lindex [dict get $boxes 0] 3]
 
 # A trunk from a net to one pin of each partition: a root buffer at a
 # location, a chain down the gap to the band, and a spine each way to the gap
@@ -84,12 +88,11 @@ set partition_bottom [lindex [dict get $boxes 0] 2]
 # inner pins came 104 ps ahead of the outer ones, and the delay cells that
 # the balancing stage then put at the inner pins found room only about 90 um
 # away, at the partitions' edges). The root's short run across to the gap
-# needs no buffer of its own. Offset moves the chain and the branches east
-# and rows moves the spine down, so that two trunks lie side by side.
-# Returns the trunk's buffers.
-proc top_partition_trunk {root_name prefix source_net root_x root_y pin_name offset rows} {
-  global block boxes gap_x partition_bottom row_height band_group
-  set spine_y [expr {$partition_bottom - $rows * $row_height}]
+# needs no buffer of its own. Offset moves the chain and the branches east,
+# so that two trunks lie side by side. A spine in the port band joins the
+# band's group. Returns the trunk's buffers.
+proc top_partition_trunk {root_name prefix source_net root_x root_y pin_name offset spine_y} {
+  global block boxes gap_x partition_bottom band_group
   set chain_x [expr {$gap_x + $offset}]
   set pin_x {}
   foreach n {0 1 2 3} {
@@ -133,8 +136,10 @@ proc top_partition_trunk {root_name prefix source_net root_x root_y pin_name off
       $pin connect $net
     }
   }
-  foreach name $spine_cells {
-    $band_group addInst [$block findInst $name]
+  if {$spine_y < $partition_bottom} {
+    foreach name $spine_cells {
+      $band_group addInst [$block findInst $name]
+    }
   }
   lappend cells {*}$spine_cells
 
@@ -150,11 +155,12 @@ proc top_partition_trunk {root_name prefix source_net root_x root_y pin_name off
 }
 
 # Core clock: root beside the port, one row under the clock mux, spine two
-# rows under the pins
+# rows above the partitions' north edge
 set port_net [[$block findBTerm core_clk] getNet]
 lassign [[$block findInst u_core_nand_func.u_nand] getLocation] mux_x mux_y
 set trunk_cells [top_partition_trunk core_clk_partition_buffer core_trunk $port_net \
-  [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) - $row_height}] core_clk 0.0 2]
+  [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) - $row_height}] core_clk 0.0 \
+  [expr {$partition_top + 2 * $row_height}]]
 
 # Scan clock: the scan clock pins leave whatever net repair built from the
 # port, and the trunk takes SCAN_CLK where the top's own scan-clock NAND takes
@@ -206,7 +212,8 @@ while {[llength $pending]} {
 puts "top: $removed buffers that fed only the partitions' scan clock pins removed"
 lassign [$scan_nand getLocation] scan_x scan_y
 set scan_cells [top_partition_trunk scan_clk_partition_buffer scan_trunk $scan_net \
-  [expr {$scan_x / double($dbu)}] [expr {$scan_y / double($dbu) - 3 * $row_height}] scan_clk 3.0 4]
+  [expr {$scan_x / double($dbu)}] [expr {$scan_y / double($dbu) - 3 * $row_height}] scan_clk 3.0 \
+  [expr {$partition_bottom - 4 * $row_height}]]
 # The functional modes leave SCAN_CLK untimed, so keep repair off this trunk,
 # once its supplies are connected: global_connect skips cells kept from
 # change (on the first try the balancing stage's supply check found the
