@@ -155,8 +155,134 @@ puts [format "top: core clock mux placed at %.2f %.2f um" [expr {$clock_x / doub
 set core [$block getCoreArea]
 set keep_out [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_top]
 
+# Find the box of each read-return unit, the gap between its banks from the
+# banks' lower edge up to the north edge, where its ports are. Find the box
+# of each channel's request stage, the channel between the partition and its
+# banks below the partition's control pins.
+set boxes {}
+foreach n {0 1 2 3} {
+  set partition [$block findInst u_ch$n]
+  if {$partition eq "NULL"} { error "top: no partition u_ch$n" }
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string first u_rr$n. [$inst getName]] == 0} {
+      lappend banks [$inst getBBox]
+    }
+  }
+  if {[llength $banks] != 2} { error "top: u_rr$n has [llength $banks] banks, not 2" }
+  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $banks] left right
+  set gap_left [$left xMax]
+  set gap_right [$right xMin]
+  set bank_bottom [expr {min([$left yMin], [$right yMin])}]
+  if {$gap_right <= $gap_left} { error "top: the banks of u_rr$n leave no gap" }
+  dict set boxes u_rr$n. [list $gap_left $bank_bottom $gap_right [$core yMax]]
+
+  set pin_left Inf
+  set pin_right -Inf
+  foreach iterm [$partition getITerms] {
+    if {![regexp {^(ctl|sts)_} [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set pin_left [expr {min($pin_left, [$box xMin])}]
+    set pin_right [expr {max($pin_right, [$box xMax])}]
+  }
+  if {$pin_left == Inf} { error "top: u_ch$n has no control pins" }
+  dict set boxes "g_ctl\[$n\]." [list [expr {min($pin_left, $gap_left)}] [[$partition getBBox] yMax] \
+    [expr {max($pin_right, $gap_right)}] $bank_bottom]
+}
+
 # Global placement, timing driven
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Collect each read-return unit and request stage by name, with the
+# unnamed logic that only feeds it or is fed by it alone: synthesis leaves
+# the unit's name on its registers but not on its gates, such as the drop
+# counter's increment.
+# The database keeps a backslash before each bracket of a name, so it is
+# dropped before the names are compared.
+set owner {}
+proc only_owner {inst loads} {
+  global owner
+  set prefix ""
+  set found 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    if {$loads ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+    set others [expr {$loads ? [[$iterm getNet] getITerms] : [list [[$iterm getNet] getFirstOutput]]}]
+    foreach other $others {
+      if {$other eq "NULL"} { return "" }
+      if {$loads && [$other isOutputSignal]} continue
+      set id [[$other getInst] getId]
+      if {![dict exists $owner $id] || ($prefix ne "" && [dict get $owner $id] ne $prefix)} { return "" }
+      set prefix [dict get $owner $id]
+      incr found
+    }
+  }
+  return [expr {$found ? $prefix : ""}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  foreach prefix [dict keys $boxes] {
+    if {[string first $prefix $name] == 0} {
+      dict set owner [$inst getId] $prefix
+      break
+    }
+  }
+}
+set added 1
+while {$added} {
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $owner [$inst getId]] || [string first . [$inst getName]] >= 0 || [[$inst getMaster] isBlock]} continue
+    set prefix [only_owner $inst 1]
+    if {$prefix eq ""} { set prefix [only_owner $inst 0] }
+    if {$prefix ne ""} {
+      dict set owner [$inst getId] $prefix
+      set added 1
+    }
+  }
+}
+
+# Move each of these cells that the placer left outside its box to the
+# nearest spot inside, for legalization to settle. Left free, the placer put
+# every drop counter in the west column beside the register port's read mux,
+# about 640 um from the partition's atom_valid pin (setup -124 ps at SS on
+# build r11). Fences in global placement made it diverge (GPL-0305), and the
+# detailed placer would keep the repair and clock buffers of later stages,
+# which join no group, out of a fence.
+set margin [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+dict for {prefix box} $boxes {
+  lassign $box x0 y0 x1 y1
+  set members 0
+  set moved 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![dict exists $owner [$inst getId]] || [dict get $owner [$inst getId]] ne $prefix} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    incr members
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    lassign [$inst getLocation] x y
+    set inside_x [expr {min(max($x, $x0 + $margin), $x1 - $margin - [$master getWidth])}]
+    set inside_y [expr {min(max($y, $y0 + $margin), $y1 - $margin - [$master getHeight])}]
+    if {$inside_x != $x || $inside_y != $y} {
+      $inst setLocation $inside_x $inside_y
+      incr moved
+    }
+  }
+  if {!$members} {
+    if {[string match u_rr* $prefix]} { error "top: no cell belongs to $prefix" }
+    puts "top: no cell belongs to $prefix, so it gets no box"
+    continue
+  }
+  set room [expr {double($x1 - $x0) * ($y1 - $y0) * $place_density}]
+  if {$area > $room} {
+    error [format "top: the cells of %s need %.1f um2, over the %.1f um2 of their box at the placement density" \
+      $prefix [expr {$area / $dbu / $dbu}] [expr {$room / $dbu / $dbu}]]
+  }
+  puts [format "top: %d of the %d cells of %s and its logic moved into their box of %.1f by %.1f um" $moved \
+    $members $prefix [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+}
 
 # Move the partitions' status registers beside their loads in the register
 # port and the sequencer. Placed halfway, they left the decode into the
