@@ -22,10 +22,14 @@ set eco_max_cells 4
 # Delay cells at most on one partition scan input pin
 set eco_scan_max_cells 8
 set eco_route_retries 3
-# Slew repair on the extracted parasitics, in ps below the Liberty limit of
+# Slew repair on the extracted parasitics, in percent below the limit of
 # 320 ps
 set eco_slew_margin 10
 set eco_slew_mode high_rate
+# Largest distance of the core clock's port registers from the mean register
+# arrival, in ps, tighter than sign-off's 41.7 ps
+set eco_port_clock CORE_CLK
+set eco_port_reach 35.0
 
 proc read_lines {file} {
   set handle [open $file]
@@ -91,6 +95,158 @@ proc read_eco_sdc {mode {scan_inputs_out 1}} {
     }
     set_false_path -hold -from $partition_scan_inputs
   }
+}
+
+# Pin with the least slew slack at a corner, its limit and its slew, in ps
+proc worst_slew {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -corner $corner -digits 2
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+( \((MET|VIOLATED)\))?$} $line -> pin limit slew]} {
+      return [list $pin $limit $slew]
+    }
+  }
+  error "eco: report_check_types gave no slew at $corner"
+}
+
+# Ports whose budgets count from the clock's mean register arrival, read back
+# from the constraints as the timer holds them
+proc mean_budget_ports {clock sdc} {
+  write_sdc $sdc
+  set reader [interp create -safe]
+  $reader eval {proc unknown {args} {}}
+  foreach command {get_ports get_pins get_clocks get_cells get_nets} {
+    $reader alias $command object_names
+  }
+  set ::budget_ports {}
+  foreach command {set_input_delay set_output_delay} {
+    $reader alias $command note_budget $clock
+  }
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  file delete $sdc
+  $reader eval $text
+  interp delete $reader
+  set ports [lsort -unique $::budget_ports]
+  unset ::budget_ports
+  return $ports
+}
+
+proc object_names {args} {
+  lsearch -all -inline -not -glob $args -*
+}
+
+proc note_budget {clock args} {
+  set index [lsearch -exact $args -clock]
+  if {$index < 0 || [lsearch -exact $args -reference_pin] < 0} return
+  if {[lindex $args $index+1] ne $clock} return
+  lappend ::budget_ports {*}[lindex $args end]
+}
+
+proc is_sequential {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# First sequential cells behind the ports, through the logic between them
+proc cells_behind_ports {ports} {
+  set block [ord::get_db_block]
+  set found {}
+  set forward {}
+  set backward {}
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+  set seen {}
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+      if {[is_sequential $inst]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+  set seen {}
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_sequential $inst]} {
+      dict set found [$inst getName] 1
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend backward [$input getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Count of the clock's port registers and their earliest and latest
+# arrival from the mean of all its registers at SS and FF, in ps
+proc port_spread {clock sdc} {
+  set ports [mean_budget_ports $clock $sdc]
+  set behind [cells_behind_ports $ports]
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} {
+    error "eco: $clock reaches no register"
+  }
+  set all [dict get $all $clock]
+  set sums {}
+  dict for {pin corners} $all {
+    dict for {corner time} $corners {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  set count 0
+  set ranges {}
+  dict for {pin corners} $all {
+    if {![dict exists $behind [[[sta::sta_to_db_pin $pin] getInst] getName]]} continue
+    incr count
+    foreach corner {SS FF} {
+      set offset [expr {([dict get $corners $corner] - [dict get $sums $corner] / [dict size $all]) * 1e12}]
+      if {[dict exists $ranges $corner]} {
+        lassign [dict get $ranges $corner] low high
+        dict set ranges $corner [list [expr {min($low, $offset)}] [expr {max($high, $offset)}]]
+      } else {
+        dict set ranges $corner [list $offset $offset]
+      }
+    }
+  }
+  if {!$count} {
+    error "eco: no $clock register found behind the [llength $ports] ports budgeted on $clock"
+  }
+  list $count {*}[dict get $ranges SS] {*}[dict get $ranges FF]
 }
 
 # Slack in ps of the worst path of a kind into one endpoint at one corner
@@ -214,8 +370,15 @@ if {[info exists ::env(TOP_ECO_MODE)]} {
     }
   }
 
-  # Pins over their slew limit at either corner
+  # Count the pins over their slew limit at either corner, then the pins
+  # inside the repair's margin
   puts $out [join [list slew [sta::max_slew_violation_count]] \t]
+  lassign [worst_slew SS] pin limit slew
+  set_max_transition [expr {$limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
+  puts $out [join [list margin [sta::max_slew_violation_count] $pin $slew $limit] \t]
+
+  # Measure the core clock's port registers against the mean
+  puts $out [join [list port {*}[port_spread $eco_port_clock $eco_dir/budgets_$mode.sdc]] \t]
 
   # Hold endpoints under the margin, worst first
   proc hold_misses {} {
@@ -333,7 +496,7 @@ proc run_session_or_stop {name settings} {
 
 # Extract a database and time it in every mode, with or without mending
 proc time_modes {phase odb mend {keep_spef 0}} {
-  global eco_dir eco_modes eco_hold_margin
+  global eco_dir eco_modes eco_hold_margin eco_port_clock
   set spef $eco_dir/$phase.spef
   run_session_or_stop ${phase}_extract [list TOP_ECO_EXTRACT=$odb TOP_ECO_SPEF=$spef]
   set results {}
@@ -357,16 +520,23 @@ proc time_modes {phase odb mend {keep_spef 0}} {
         miss {dict lappend result misses [lrange $fields 1 2]}
         mend {dict lappend result mends [lrange $fields 1 5]}
         slew {dict set result slew [lindex $fields 1]}
+        margin {dict set result margin [lrange $fields 1 4]}
+        port {dict set result port [lrange $fields 1 5]}
         default {error "eco: $table has an unknown line: $line"}
       }
     }
-    if {![dict exists $result slew]} {
+    if {![dict exists $result slew] || ![dict exists $result margin]} {
       error "eco: $table has no slew count"
     }
-    puts [format "eco: %s %s, setup %.1f ps at SS, hold %.1f ps at FF, %d hold endpoints under %g ps, %d pins over their slew limit" \
+    if {![dict exists $result port]} {
+      error "eco: $table has no port register spread"
+    }
+    puts [format "eco: %s %s, %d %s port registers from the mean: %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
+      $phase $mode {*}[lrange [dict get $result port] 0 0] $eco_port_clock {*}[lrange [dict get $result port] 1 4]]
+    puts [format "eco: %s %s, setup %.1f ps at SS, hold %.1f ps at FF, %d hold endpoints under %g ps, %d pins over their slew limit, %d inside the margin, worst %s %.1f ps at SS" \
       $phase $mode [lindex [dict get $result worst setup SS] 0] \
       [lindex [dict get $result worst hold FF] 0] [llength [dict get $result misses]] $eco_hold_margin \
-      [dict get $result slew]]
+      [dict get $result slew] [lindex [dict get $result margin] 0] {*}[lrange [dict get $result margin] 1 2]]
     dict set results $mode $result
   }
   if {!$keep_spef} {
@@ -420,7 +590,7 @@ proc time_scan_inputs {phase odb spef mend} {
 
 # Slacks before and after, endpoints under the margin and the new cells
 proc write_report {before after added lines} {
-  global top_dir eco_modes eco_hold_margin eco_delay_cell
+  global top_dir eco_modes eco_hold_margin eco_delay_cell eco_slew_margin eco_port_clock eco_port_reach
   set file [open $top_dir/reports/5_eco.rpt w]
   puts $file "ECO on 5_route.odb: hold margin $eco_hold_margin ps, delay cell $eco_delay_cell"
   puts $file "extracted parasitics, each mode timed in a session of its own at both corners"
@@ -452,6 +622,19 @@ proc write_report {before after added lines} {
   foreach mode $eco_modes {
     puts $file [format "%-10s pins over their slew limit: %d before, %d after" $mode \
       [dict get $before $mode slew] [dict get $after $mode slew]]
+    puts $file [format "%-10s pins within %g%% of it: %d before, %d after, worst at SS %s %.1f ps after" $mode \
+      $eco_slew_margin [lindex [dict get $before $mode margin] 0] [lindex [dict get $after $mode margin] 0] \
+      {*}[lrange [dict get $after $mode margin] 1 2]]
+  }
+  puts $file ""
+  puts $file "$eco_port_clock port registers from the mean register arrival, in ps"
+  foreach mode $eco_modes {
+    foreach {phase result} [list before $before after $after] {
+      lassign [dict get $result $mode port] count ss_low ss_high ff_low ff_high
+      set outside [expr {max(-$ss_low, $ss_high, -$ff_low, $ff_high) > $eco_port_reach}]
+      puts $file [format "%-10s %-6s %4d registers, SS %+7.1f to %+7.1f, FF %+7.1f to %+7.1f%s" $mode $phase \
+        $count $ss_low $ss_high $ff_low $ff_high [expr {$outside ? ", beyond $eco_port_reach ps" : ""}]]
+    }
   }
   puts $file ""
   puts $file "cells added [expr {[llength $added] / 2}]"
@@ -474,7 +657,7 @@ file delete -force {*}[glob -nocomplain $eco_dir/*]
 set before [time_modes before $top_dir/5_route.odb 1 1]
 set scan_before [time_scan_inputs before $top_dir/5_route.odb $eco_dir/before.spef 1]
 set plan [read_lines $eco_dir/plan.txt]
-set slew_before [dict get $before $eco_slew_mode slew]
+set slew_before [lindex [dict get $before $eco_slew_mode margin] 0]
 
 # Copy the database through when there is nothing to mend
 if {![llength $plan] && !$slew_before} {
@@ -510,11 +693,17 @@ foreach inst [$block getInsts] {
 }
 
 # Slew repair on the extracted parasitics, with the constraints of the mode
-# that sign-off's electrical check reads first. The port buffers keep their
-# size, because the band around them is full.
+# that sign-off's electrical check reads first, down to the margin under the
+# limit. The port buffers keep their size, because the band around them is
+# full.
+# Estimate the nets that the repair changes with the most resistive signal
+# layer's wire, because they have no extracted parasitics: on the average
+# wire, the repair's new buffers on build r11 left 335 to 339 ps at the next
+# long-wire buffers once routed.
 set lines {}
 if {$slew_before} {
   set_wire_rc -clock -layer $clock_wire_layer
+  set_wire_rc -signal -layer $bottom_routing_layer
   estimate_parasitics -placement
   foreach corner {SS FF} {
     read_spef -corner $corner $eco_dir/before.spef
@@ -530,7 +719,10 @@ if {$slew_before} {
       lappend band_cells $inst
     }
   }
-  unset_case_analysis [get_ports test_mode]
+  # Free the test controls, because repair leaves a net held by case
+  # analysis alone: the scan enable reached three scan flops at 321 to
+  # 323 ps on build r11.
+  unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   foreach inst $band_cells {
     $inst setDoNotTouch 0

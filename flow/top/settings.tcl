@@ -36,3 +36,7 @@ set sram_gate_cell ICGx3_ASAP7_75t_R
 
 # Widest spread of a clock leaf's registers, in um, before it is split
 set leaf_span 45.0
+
+# Largest distance of a core-clock port register from the mean register
+# arrival at either corner, in ps, on placement parasitics
+set port_leaf_margin 25.0
