@@ -49,6 +49,31 @@ lassign [[$block findInst u_core_nand_out.u_nand] getLocation] mux_x mux_y
 $root_buffer setLocation $mux_x [expr {$mux_y - 2 * [[$root_buffer getMaster] getHeight]}]
 $root_buffer setPlacementStatus PLACED
 
+# Give the register clock gates the stronger LVT gate and put each at the
+# centre of its registers. On a trial tree the latest top register sat
+# behind an ICGx1 hold gate that took 80 ps at SS to drive its subtree.
+set gate_master [[ord::get_db] findMaster $register_gate_cell]
+set sized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  $inst swapMaster $gate_master
+  incr sized
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count} {
+    $inst setLocation [expr {$x / $count - [$gate_master getWidth] / 2}] [expr {$y / $count - [$gate_master getHeight] / 2}]
+  }
+}
+puts "top: $sized register clock gates sized to $register_gate_cell and centred on their registers"
+
 # Build the trees from LVT buffers
 top_read_sdc high_rate
 set_wire_rc -clock -layer $clock_wire_layer

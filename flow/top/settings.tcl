@@ -33,6 +33,8 @@ set hold_margin 15
 
 # Clock gates of the SRAMs
 set sram_gate_cell ICGx3_ASAP7_75t_R
+# Clock gates of registers
+set register_gate_cell ICGx2_ASAP7_75t_L
 
 # Widest spread of a clock leaf's registers, in um, before it is split
 set leaf_span 45.0
