@@ -359,7 +359,7 @@ and ignore writes. Fields not listed read 0.
    * - 0x0003
      - SEQ_STATUS
      - RO
-     - 
+     - 0x000000F1
      - see below
    * - 0x0004
      - TRAIN_CFG0
@@ -443,6 +443,12 @@ and ignore writes. Fields not listed read 0.
      - found bits of pins 0 to 7 of the last training
 
 Read a pin's field of RESULT_LO or RESULT_HI only when its found bit is set.
+RATE bits [7:4] and SEQ_STATUS bits [7:4] are registered once at the top,
+so they follow the partitions' ``sts_rate`` and ``sts_wclk_reset`` one core
+cycle late. After ``rst_core_n`` the sequencer runs the store init and,
+with AUTO_RELOAD set, then reloads every channel in turn. Bit 0 can read 0
+for one cycle between two procedures, so wait until bits [7:4] read 0 as
+well.
 
 RATE
    A write that changes bit 0 starts a rate switch. While the sequencer is
@@ -516,7 +522,7 @@ other bits read 0. Unlisted addresses read 0 and ignore writes.
      - OVERRIDE_EN
      - RW
      - 0
-     - bit 8c+p enables the override of code c of pin p
+     - [39:0], bit 8c+p enables the override of code c of pin p
    * - 0x21
      - GAIN
      - RW
@@ -531,7 +537,8 @@ other bits read 0. Unlisted addresses read 0 and ignore writes.
      - STATUS
      - RO
      - 0x1 or 0x9
-     - [0] frozen, [1] window open, [2] save valid, [3] mux rate (1 low)
+     - [0] frozen, [1] window open, [2] save valid, [3] mux rate (1 low),
+       [4] FIFO overflow
    * - 0x28 + p
      - ERRCNT[p]
      - RO
@@ -580,6 +587,12 @@ other bits read 0. Unlisted addresses read 0 and ignore writes.
 Several bits in one write act in bit order within one cycle, so FREEZE_SAVE
 with LOAD_RELEASE saves the old codes and then loads SHADOW.
 
+STATUS bit 3 is the rate that the mux delivers, synchronized into the word
+clock. Bit 4 is set when a decoded word finds the partition's FIFO full and
+is dropped. It stays set until the FIFO write side is reset by
+``rst_wclk_n`` or ``rst_core_n``. The FIFO never fills in normal operation,
+so a set bit 4 means that the core clock was stopped or too slow.
+
 
 Collisions
 ==========
@@ -607,6 +620,17 @@ resource, or says that the order is free.
        is acknowledged. One procedure runs at a time.
    * - Write of TRAIN_START while the sequencer is busy
      - Rejected in the same way.
+   * - Write of TRAIN_CFG0 or TRAIN_CFG1 while training runs
+     - The write completes. The running sweep keeps the settings that it took
+       at its start, and the new ones apply to the next training.
+   * - Read of RESULT_LO, RESULT_HI, LOG_COUNT or the found bits of
+       SEQ_STATUS while training runs
+     - The read completes and returns the sweep's progress so far, because a
+       training start clears them and the sweep fills them in step by step.
+       Read them when SEQ_STATUS bit 0 is clear.
+   * - Low-half write to PART, then high-half write to STORE, or the reverse
+     - One staging register serves both windows, so the high-half write
+       takes the low half that was written last, to either window.
    * - Write of TRAIN_START, or of RATE that changes bit 0, while a reload is
        pending (``sts_wclk_reset`` and AUTO_RELOAD set, store init done)
      - The reload starts first and the write is rejected. Write it again when
@@ -634,6 +658,19 @@ resource, or says that the order is free.
    * - Control access in flight when either reset asserts
      - It completes after the reset ends. A write that was performed just
        before a word-clock reset is performed again.
+   * - A reload becomes pending while a register access to PART, STORE or
+       LOG is being performed
+     - The access completes first and the reload starts after it.
+   * - Several channels need a reload
+     - They are reloaded one at a time, lowest channel first.
+   * - ``rst_wclk_n<n>`` held low with AUTO_RELOAD set
+     - The reload of channel n starts and waits for the reset to end, so the
+       sequencer stays busy for as long as the reset is held. Meanwhile
+       every PART, STORE and LOG access waits, and a write of TRAIN_START or
+       a change of RATE is rejected.
+   * - Register access to PART[n] while ``rst_wclk_n<n>`` is held low
+     - The access waits until the reset ends, with no timeout. The register
+       port carries no other access meanwhile.
    * - Reload started while the word-clock reset is still asserted
      - The clear pulse is ignored and the reload waits for the reset to end.
        ``sts_wclk_reset`` stays set, so a second, identical reload follows.
@@ -642,6 +679,8 @@ resource, or says that the order is free.
        register. A read of an atom in a holding register is served from it.
    * - Atom arriving with 128 atoms held
      - The atom is dropped, OVERFLOW[n] counts it and its bit 31 is set.
+   * - Decoded word arriving at a full partition FIFO
+     - The word is dropped and STATUS bit 4 of that partition is set.
    * - OVERFLOW[n] clear and a dropped atom in one cycle
      - The order is free. The count reads 0 or 1 afterwards, and bit 31 is set
        exactly when the count is not 0.

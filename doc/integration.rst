@@ -1,0 +1,436 @@
+==========================
+Appenzell-DQRX integration
+==========================
+
+You instance one block, ``dqrx_top``. It holds the four channel partitions
+(``u_ch0`` to ``u_ch3``, one hardened ``dqrx_channel`` placed four times),
+the ten SRAMs and the top's own logic, on one supply domain. The PHY abuts
+its south edge, the fabric's read-return ports leave on the north edge, and
+the register port and the test pins enter on the west edge. The top of
+build r11 is 804.82 by 196.56 um (specification, Floorplan).
+
+Port behaviour and the registers are specified in the interface document.
+This guide covers what you need to place, clock, reset, test, power and
+time the block. Figures come from the last recorded builds, the partition
+of build r08 (rebuilt unchanged as r10) and the top of build r11, and each
+names its build or document.
+
+
+Instancing
+==========
+
+.. list-table:: Ports by edge
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Ports
+     - Edge
+     - Pins
+     - Placement
+   * - ``phy_sample<n>``, ``phy_valid<n>``, ``phy_code<n>``, ``wclk_f<n>``,
+       ``wclk_h<n>``, ``rst_wclk_n<n>``
+     - south
+     - 4 x 788
+     - M5, each pin straight below the partition pin that it feeds, channel 0
+       at the west end
+   * - ``rr_data<n>``, ``rr_valid<n>``, ``rr_ready<n>``
+     - north
+     - 4 x 258
+     - M5, centred above the gap between channel n's two banks
+   * - ``core_clk``
+     - north
+     - 1
+     - M5, in the middle of the edge, between channels 1 and 2
+   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``rst_core_n``, ``reg_*``
+     - west
+     - 159
+     - M4, centred on the edge
+
+Pin counts follow the port widths of the interface document (Top ports).
+Every output is registered. The top's netlist reads ``dqrx_channel`` as a
+macro, so a simulation or LVS netlist of the whole block needs the
+partition's netlist as well (see Views).
+
+Abutment to the PHY
+-------------------
+
+The four partitions stand in a row on the south edge, above a band of about
+6 um that holds the port buffers of the PHY ports (specification,
+Floorplan). The partitions are less than 12 um apart. Each PHY pin of the
+top sits exactly below the partition pin that it feeds, so your PHY's pins
+line up with the partitions' pin slices, eight slices per channel in DQ
+order. The partition's sample pins, code pins and ``phy_valid`` (785 a
+channel) are on M5 and M3 inside the partition (specification, Floorplan).
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 26 26
+
+   * - Clock
+     - Port
+     - Period
+     - Source
+     - Insertion budget, SS
+   * - WCLK_F<n>
+     - ``wclk_f0`` .. ``wclk_f3``
+     - 916.6 ps
+     - PHY, one per channel
+     - under 420 ps, skew 80 ps
+   * - WCLK_H<n>
+     - ``wclk_h0`` .. ``wclk_h3``
+     - 1833.3 ps
+     - PHY divider, 2:1 synchronous with WCLK_F<n>
+     - under 420 ps, skew 80 ps
+   * - CORE_CLK
+     - ``core_clk``
+     - 833.3 ps
+     - fabric PLL
+     - under 600 ps, skew 100 ps
+   * - SCAN_CLK
+     - ``scan_clk``
+     - 10 ns
+     - test pin, scan shift only
+     - none
+
+Periods, budgets and the uncertainty (25 ps for setup, 45 ps on WCLK_H,
+10 ps for hold) are from the specification (Clocks, Clock budgets). The word
+clocks of different channels are asynchronous to each other and to
+CORE_CLK. Inside each partition a glitch-free rate mux picks WCLK_F or
+WCLK_H, so the PHY sees only the edges that the mux delivers. During a rate
+switch the word clock stops for 1.5 to 2.5 periods of the new clock
+(specification, Clock roots).
+
+Insertion counts from the top's port to the registers. The budget is
+shared by level as the specification gives it (Clock budgets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 15 25
+
+   * - Part
+     - Budget
+     - Measured, SS
+     - Source
+   * - word clock, top port to partition pin
+     - 10 ps
+     - not measured
+     - 
+   * - word clock, partition pin to registers
+     - 410 ps
+     - 539.2 ps
+     - build r08
+   * - word clock, top port to registers
+     - 420 ps
+     - 549.8 ps
+     - build r11, flat timing
+   * - core clock, top port to each partition pin
+     - 250 ps
+     - about 300 ps
+     - build r11
+   * - core clock, partition pin to registers
+     - 330 ps
+     - 379.6 ps
+     - build r08
+   * - core clock, through the hierarchy
+     - 600 ps, skew 100 ps
+     - 708.7 ps, skew 124.0 ps
+     - build r11, flat timing
+
+At FF the core clock reads 462.7 ps of insertion and 98.3 ps of skew (run
+record r11, Own scripts).
+
+
+Resets
+======
+
+Every reset is active low, asserted asynchronously and released through a
+two-flop synchronizer in each clock that it resets. Hold each reset for at
+least 16 ns with every clock running (specification, Minimum reset length).
+That length covers a word-clock reset at the low rate, including the rate
+mux's hand-over to WCLK_F and the crossings into the core clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Clears
+     - Also
+   * - ``rst_wclk_n<n>``
+     - the word-clock side of channel n: sample port, decoders and error
+       counters, adaptation (frozen, codes at 64), training counters,
+       partition registers, FIFO write side
+     - flushes the FIFO read side and the gearbox, forces the rate mux to
+       WCLK_F while low, sets the channel's ``sts_wclk_reset``
+   * - ``rst_core_n``
+     - the core side of every partition and the whole top, including the
+       state store, which the sequencer clears after the reset (about 130
+       core cycles)
+     - flushes every FIFO write side, sets every ``sts_wclk_reset``, returns
+       every channel to the high rate
+
+With AUTO_RELOAD at its reset value a channel's codes are reloaded from the
+state store after its word-clock reset. A core reset alone clears that
+store, so every channel is then reloaded with codes of 64 (specification,
+Reload after a word-clock reset). No port accepts a transfer while the
+logic behind it is in reset. The functional constraints bound every reset
+from its pin to the synchronizers and time no hold on it.
+
+
+Scan
+====
+
+Synthesis puts a scan flop in place of every functional flop, and the flow
+stitches the chains. The reset synchronizers and the rate-mux flops are not
+in any chain, and no chain crosses a clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Bits of ``scan_in``, ``scan_out``
+     - Chains
+     - Clock of their flops in function
+   * - [8n+6:8n]
+     - 7 of ``u_ch<n>``
+     - word clock of channel n
+   * - [8n+7]
+     - 1 of ``u_ch<n>``
+     - CORE_CLK
+   * - [35:32]
+     - 4 of the top
+     - CORE_CLK
+
+Shift as follows:
+
+1. Hold ``rst_core_n`` and every ``rst_wclk_n<n>`` inactive (high) during
+   shift and capture.
+2. Set ``test_mode`` high. Every test mux then gives its registers SCAN_CLK,
+   the reset synchronizers pass their inputs through and every clock gate
+   opens.
+3. Set ``scan_en`` high to shift and low to capture.
+4. Run SCAN_CLK at 10 ns. Every port but the resets has a 2.5 ns budget
+   outside the block in shift, at both levels (specification, Port
+   budgets).
+
+Only shift is a timed mode. In the functional modes ``test_mode`` and
+``scan_en`` must be low. A shift simulation on the final netlists passed
+every chain, 36 of 36 at the top (build r11) and 8 of 8 in the partition
+(build r08).
+
+
+Port budgets
+============
+
+A port budget is the time spent outside the block. It counts from the mean
+clock arrival at the port registers of that clock, as sign-off measures it,
+and the PHY aligns its side to that arrival (specification, Port budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Ports
+     - Budget
+     - Clock
+   * - ``phy_sample<n>``, ``phy_valid<n>`` in, ``phy_code<n>`` out
+     - 350 ps each way
+     - WCLK_F<n> (high_rate), WCLK_H<n> (low_rate)
+   * - ``rr_data<n>``, ``rr_valid<n>`` out, ``rr_ready<n>`` in
+     - 420 ps
+     - CORE_CLK
+   * - ``reg_*``
+     - 375 ps each way
+     - CORE_CLK
+   * - every port in scan shift
+     - 2.5 ns
+     - SCAN_CLK
+
+The PHY ports' registers sit inside the partitions. Their mean arrival was
+468.2 ps for WCLK_F at SS, counted from the partition pin (run record r07),
+and the top's share from its port to the partition pin is budgeted at
+10 ps. The top's own core-clock registers came to a mean of 600.2 ps at SS
+after balancing, on placement parasitics (run record r11, Clock tree and
+balancing).
+
+
+Power
+=====
+
+The block has one supply domain, VDD and VSS. Its supply pins are the M7
+straps that cross the whole die. They join each partition's M6 grid and
+the SRAMs' M4 pins (specification, Floorplan). Connect your grid to every
+M7 strap.
+
+Static IR drop adds up across the levels, so the budget is shared out
+between them (specification, Power and cells). The drops are counted from
+the top's M7 pins, so the drop of your own grid down to them comes on top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Level
+     - Budget
+     - Measured
+     - Source
+   * - partition
+     - 1.0% (6.3 mV)
+     - 0.31%
+     - build r08
+   * - top
+     - 2.0% (12.6 mV)
+     - 1.19% (VDD), 1.16% (VSS)
+     - build r11
+   * - total
+     - 3%
+     - 1.50% (sum of the two)
+     - builds r08, r11
+
+The top's analysis assumes 5 mW for each bank and 2 mW for the store and
+the log, 44 mW in all, and carries each partition's own full-load current
+at its M6 connections (specification, Power and cells). The partition drew
+26.8 mW at TT on the workload (run record r08).
+
+
+Views
+=====
+
+``make views`` builds both levels up to their final layout and copies the
+hand-off views into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - Partition
+     - Top
+   * - GDS
+     - ``dqrx_channel.gds``
+     - ``dqrx_top.gds``, the partitions' layout merged in
+   * - LEF abstract
+     - ``dqrx_channel.lef``
+     - not written yet
+   * - Liberty, functional
+     - ``dqrx_channel_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - not written yet
+   * - Liberty, scan shift
+     - ``dqrx_channel_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - not written yet
+   * - netlist
+     - ``dqrx_channel.v``
+     - ``dqrx_top.v``
+   * - parasitics
+     - ``dqrx_channel.spef``
+     - ``dqrx_top.spef``
+   * - constraints
+     - ``constraints/dqrx_channel/``
+     - ``constraints/dqrx_top/``
+
+The corners are the kit's SS, TT and FF. SS at 0.63 V and 100 C is the
+corner of record (specification). The partition's functional Liberty view
+holds the arcs of both word clocks, so one view a corner serves high_rate
+and low_rate. Its shift view holds the partition in scan shift with
+SCAN_CLK alone, and the top's scan_shift timing reads it. The kit has one
+set of extraction rules, so one SPEF a level serves every corner.
+
+The constraints come as one file per mode (``high_rate.sdc``,
+``low_rate.sdc``, ``scan_shift.sdc``), each of which sources the level's
+shared constraint file. That file in turn sources the sign-off command's
+port-budget procedures and, at the top, the partition's mean register
+arrival at each corner. Read them in a session in which both are present.
+
+Note the following before you use the views:
+
+- The top's GDS has no SRAM layout, because the kit gives the SRAMs as
+  abstracts only. Merge your own SRAM layouts.
+- The SRAMs have a typical timing view only, and every SRAM timing figure
+  carries a 10% derate (specification, Power and cells).
+- Until the top has its own LEF and Liberty, time the block with the top's
+  netlist and SPEF, the partition's Liberty views and the kit's SRAM views.
+- The RTL and the flows at the head of the tree carry changes that no build
+  has yet taken to GDS (README, RTL freeze and Status). Views built from
+  them are not the views of build r11, and none of the figures in this
+  guide comes from them.
+
+
+Open items
+==========
+
+The block is not signed off. The partition passes its whole sign-off
+(build r08). The items below are the state of the last recorded builds,
+as the README (Status) and the pending list of sign-off give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 24 14
+
+   * - Item
+     - Target
+     - Measured
+     - Build
+   * - Top setup, SS, functional modes (register port into ``u_ch3``,
+       ``rr_ready`` into the read-return clock-gate enables)
+     - at least 0
+     - -90.4 ps, 100 endpoints
+     - r11
+   * - Top scan_shift setup (``rst_wclk_n`` into the partitions' rate-mux
+       synchronizers)
+     - at least 0
+     - -3.77 ns, 4 endpoints
+     - r11
+   * - Top scan_shift hold, partitions into the top, SS_shift
+     - at least 0
+     - -463.2 ps, output hold -246.2 ps on ``phy_code``
+     - r11
+   * - CORE_CLK port-register skew
+     - 41.7 ps
+     - 51.2 ps (SS), 53.6 ps (FF)
+     - r11
+   * - Top signal slew, SS
+     - at most 320 ps
+     - 338.5 ps, 5 pins
+     - r11
+   * - Core-clock insertion and skew through the hierarchy, SS
+     - under 600 ps and 100 ps
+     - 708.7 ps and 124.0 ps
+     - r11
+   * - Word-clock insertion, SS
+     - under 420 ps
+     - 539.2 ps (partition), 549.8 ps (flat)
+     - r08, r11
+   * - Flat setup, SS, and flat hold, FF, CORE_CLK
+     - at least 0
+     - -204.6 ps and -20.6 ps
+     - r11
+   * - Flat scan_shift hold, SS
+     - at least 0
+     - -488.0 ps
+     - r11
+   * - Rate-mux low phase, SS
+     - at least 458 ps
+     - 448.8 ps
+     - r08
+   * - Utilization
+     - 58% (partition), 52% (top)
+     - 60.5%, 53.5%
+     - r08, r11
+   * - Partition cells
+     - 52,000
+     - 72,063 routed
+     - r08
+   * - Top hold buffers
+     - about 2,000
+     - 5,750 and 331 ECO delay cells
+     - r11
+
+Sign-off cannot judge the PHY and partition scan budgets at the top, which
+count from registers inside the partitions. Flat timing stands in for
+them. The idle-power ratio is not measured, and the 50-switch netlist
+simulation of the rate mux is not built.
