@@ -6,10 +6,7 @@
 # clock gates and leaves of the top's registers towards a common target, as
 # the partition's balancing stage does, and then delays each partition's core
 # clock pin until the partition's mean register arrival, which its view
-# session writes, meets the top registers' mean. The core clock's port
-# registers, the first registers behind the ports that sign-off budgets from
-# the mean arrival, move onto leaves of their own, which are brought to the
-# mean at SS and FF.
+# session writes, meets the top registers' mean.
 
 source [file join [file dirname [info script]] setup.tcl]
 top_load $top_dir/4_tree.odb
@@ -183,164 +180,6 @@ proc insert_chain {iterms count prefix} {
   insert_chain_at $pins $count $prefix $location $delay_cell
 }
 
-# Ports whose budgets count from the clock's mean register arrival, read back
-# from the constraints as the timer holds them
-proc mean_budget_ports {clock} {
-  global top_dir
-  set sdc $top_dir/reports/4_balance_budgets.sdc
-  write_sdc $sdc
-  set reader [interp create -safe]
-  $reader eval {proc unknown {args} {}}
-  foreach command {get_ports get_pins get_clocks get_cells get_nets} {
-    $reader alias $command object_names
-  }
-  set ::budget_ports {}
-  foreach command {set_input_delay set_output_delay} {
-    $reader alias $command note_budget $clock
-  }
-  set channel [open $sdc]
-  set text [read $channel]
-  close $channel
-  $reader eval $text
-  interp delete $reader
-  set ports [lsort -unique $::budget_ports]
-  unset ::budget_ports
-  return $ports
-}
-
-proc object_names {args} {
-  lsearch -all -inline -not -glob $args -*
-}
-
-proc note_budget {clock args} {
-  set index [lsearch -exact $args -clock]
-  if {$index < 0 || [lsearch -exact $args -reference_pin] < 0} return
-  if {[lindex $args $index+1] ne $clock} return
-  lappend ::budget_ports {*}[lindex $args end]
-}
-
-proc is_sequential {inst} {
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# First sequential cells behind the ports, through the logic between them
-proc cells_behind_ports {ports} {
-  set block [ord::get_db_block]
-  set found {}
-  set forward {}
-  set backward {}
-  foreach name $ports {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend forward [$bterm getNet]
-    } else {
-      lappend backward [$bterm getNet]
-    }
-  }
-  set seen {}
-  while {[llength $forward]} {
-    set net [lindex $forward end]
-    set forward [lrange $forward 0 end-1]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
-      if {[is_sequential $inst]} {
-        dict set found [$inst getName] 1
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend forward [$output getNet]
-        }
-      }
-    }
-  }
-  set seen {}
-  while {[llength $backward]} {
-    set net [lindex $backward end]
-    set backward [lrange $backward 0 end-1]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    if {[is_sequential $inst]} {
-      dict set found [$inst getName] 1
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend backward [$input getNet]
-      }
-    }
-  }
-  return $found
-}
-
-# Offsets in ps of the port registers from the mean arrival of all the
-# clock's registers, as {leaf {corner {min max}}}, and the worst overall as
-# {corner {min max}}
-proc port_offsets {} {
-  global clock port_cells
-  set all [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
-  set sums {}
-  dict for {pin corners} $all {
-    dict for {name time} $corners {
-      dict set sums $name [expr {([dict exists $sums $name] ? [dict get $sums $name] : 0.0) + $time}]
-    }
-  }
-  set leaves {}
-  set worst {}
-  dict for {pin corners} $all {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![dict exists $port_cells [[$iterm getInst] getName]]} continue
-    set leaf [clock_driver $iterm]
-    foreach name {SS FF} {
-      set offset [expr {([dict get $corners $name] - [dict get $sums $name] / [dict size $all]) * 1e12}]
-      foreach key [list $leaf all] {
-        if {[dict exists $leaves $key $name]} {
-          lassign [dict get $leaves $key $name] low high
-          dict set leaves $key $name [list [expr {min($low, $offset)}] [expr {max($high, $offset)}]]
-        } else {
-          dict set leaves $key $name [list $offset $offset]
-        }
-      }
-    }
-  }
-  set worst [dict get $leaves all]
-  dict unset leaves all
-  list $leaves $worst
-}
-
-# Largest distance from the mean of a leaf's registers at either corner,
-# after count delay buffers of the given delays
-proc port_leaf_cost {offsets count delays} {
-  set cost 0.0
-  dict for {name range} $offsets {
-    foreach offset $range {
-      set cost [expr {max($cost, abs($offset + $count * [dict get $delays $name]))}]
-    }
-  }
-  return $cost
-}
-
-proc write_port_offsets {file title worst} {
-  puts $file $title
-  foreach name {SS FF} {
-    lassign [dict get $worst $name] low high
-    puts $file [format "%-3s from the mean %+7.1f to %+7.1f ps" $name $low $high]
-  }
-}
-
 proc write_summary {file title summary} {
   global clock
   puts $file $title
@@ -383,76 +222,6 @@ write_summary $file "top registers before balancing" $before
 write_partitions $file "partitions before balancing" [dict get $before mean]
 puts $file ""
 
-# Find the port registers from the ports
-set port_cells {}
-set budget_ports [mean_budget_ports $clock]
-set behind [cells_behind_ports $budget_ports]
-foreach register $registers {
-  set name [[[lindex $register 1] getInst] getName]
-  if {[dict exists $behind $name]} {
-    dict set port_cells $name 1
-  }
-}
-if {![dict size $port_cells]} {
-  error "top: no $clock register found behind the [llength $budget_ports] ports budgeted on $clock"
-}
-puts "top: [dict size $port_cells] $clock port registers behind [llength $budget_ports] ports"
-
-# Move the port registers onto leaves of their own. A leaf that also drives
-# other loads gets a copy on its input net, placed at the port registers'
-# centre, and the port registers move to the copy.
-set port_members {}
-foreach register $registers {
-  set iterm [lindex $register 1]
-  if {[dict exists $port_cells [[$iterm getInst] getName]]} {
-    dict lappend port_members [lindex $register 2] $iterm
-  }
-}
-set port_leaves {}
-set port_split 0
-dict for {leaf members} $port_members {
-  if {$leaf eq "NULL" || ![is_buffer $leaf]} {
-    error "top: port register [[[lindex $members 0] getInst] getName] hangs on no clock buffer"
-  }
-  set out_net [[$leaf findITerm Y] getNet]
-  set loads 0
-  foreach load [$out_net getITerms] {
-    if {![$load isOutputSignal] && ![is_dummy [$load getInst]]} {
-      incr loads
-    }
-  }
-  if {$loads == [llength $members]} {
-    dict set port_leaves $leaf 1
-    continue
-  }
-  set name [$leaf getName]_port
-  set copy [odb::dbInst_create $block [$leaf getMaster] $name]
-  set net [odb::dbNet_create $block [$out_net getName]_port]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-  [$copy findITerm Y] connect $net
-  set x 0
-  set y 0
-  foreach iterm $members {
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-  $copy setPlacementStatus PLACED
-  dict set port_leaves $copy 1
-  incr port_split
-}
-top_legalize
-estimate_parasitics -placement
-set registers [measure_registers]
-lassign [port_offsets] offsets port_before
-puts $file "$clock port registers: [dict size $port_cells], on [dict size $port_leaves] leaves, $port_split of them split off shared leaves"
-write_port_offsets $file "port registers after the split" $port_before
-puts $file ""
-
 # Choose the target, the latest group or the 90th percentile, whichever
 # leaves less skew. Neither raises the latest register.
 set best {}
@@ -472,16 +241,7 @@ puts $file [format "target %.1f ps (%s), predicted skew %.1f ps" $target $kind $
 # the upper quartile of what the previous round produced.
 set buffer_delay 25.0
 set added 0
-# The port registers are left out of the skew that ends the rounds, because
-# they stay as built until their own step below.
-proc other_registers {registers} {
-  global port_cells
-  lmap register $registers {
-    if {[dict exists $port_cells [[[lindex $register 1] getInst] getName]]} continue
-    set register
-  }
-}
-set spread [dict get [latency_summary [other_registers $registers]] spread]
+set spread [dict get $before spread]
 for {set round 1} {$round <= 6} {incr round} {
   set level [lindex {gate gate split leaf leaf leaf} [expr {$round - 1}]]
   set field [expr {$level eq "gate" ? 3 : 2}]
@@ -501,10 +261,6 @@ for {set round 1} {$round <= 6} {incr round} {
       set pins [list [$group findITerm CLK]]
     } else {
       if {![is_buffer $group]} {
-        continue
-      }
-      # The port leaves are brought to the mean further down
-      if {[dict exists $port_leaves $group]} {
         continue
       }
       set pins [list [$group findITerm A]]
@@ -575,8 +331,8 @@ for {set round 1} {$round <= 6} {incr round} {
     set buffer_delay [lindex [lsort -real $ratios] [expr {[llength $ratios] * 3 / 4}]]
     set buffer_delay [expr {max(5.0, $buffer_delay)}]
   }
-  set new_spread [dict get [latency_summary [other_registers $registers]] spread]
-  puts [format "top: round %d skew %.1f ps without the port registers, buffer delay %.1f ps" $round $new_spread $buffer_delay]
+  set new_spread [dict get [latency_summary $registers] spread]
+  puts [format "top: round %d skew %.1f ps, buffer delay %.1f ps" $round $new_spread $buffer_delay]
   set improved [expr {$new_spread < $spread - 1.0}]
   set spread $new_spread
   if {!$improved && $round >= 4} {
@@ -587,86 +343,6 @@ set after [latency_summary $registers]
 puts $file ""
 write_summary $file "top registers after balancing" $after
 puts $file "buffers added to the top's tree: $added"
-puts $file ""
-
-# Bring the port leaves to the mean arrival of all the registers at both
-# corners, with delay buffers ahead of an early leaf, as many as leave the
-# least distance from the mean at the worse corner. A late leaf moves up to
-# the input net of the buffer above it, which takes a stage out, and the next
-# round pads it back if it went too far. A buffer's delay at each corner is
-# first taken as 20 and 12 ps and then as the median of the last round.
-# Note that wire delay is the same at both corners, so a leaf far from its
-# parent can sit early at SS and late at FF, and buffers cannot mend both.
-set port_delays {SS 20.0 FF 12.0}
-set port_added 0
-set port_moved 0
-for {set round 1} {$round <= 5} {incr round} {
-  lassign [port_offsets] offsets worst
-  set planned {}
-  set moved 0
-  dict for {leaf range} $offsets {
-    set best 0
-    for {set count 1} {$count <= 8} {incr count} {
-      if {[port_leaf_cost $range $count $port_delays] < [port_leaf_cost $range $best $port_delays] - 2.0} {
-        set best $count
-      }
-    }
-    if {$best > 0} {
-      lappend planned [list $leaf $best $range]
-      continue
-    }
-    if {[port_leaf_cost $range 0 $port_delays] <= $port_leaf_margin} continue
-    set early [tcl::mathfunc::min {*}[lmap name {SS FF} {lindex [dict get $range $name] 0}]]
-    set parent [clock_driver [$leaf findITerm A]]
-    if {$early > 0 && $parent ne "NULL" && [is_buffer $parent] && [[[$parent findITerm A] getNet] getSigType] eq "CLOCK"} {
-      set input [$leaf findITerm A]
-      $input disconnect
-      $input connect [[$parent findITerm A] getNet]
-      incr moved
-    }
-  }
-  if {![llength $planned] && !$moved} {
-    break
-  }
-  foreach plan $planned {
-    lassign $plan leaf count
-    insert_chain [list [$leaf findITerm A]] $count port_${round}_[$leaf getId]
-    incr port_added $count
-  }
-  incr port_moved $moved
-  top_legalize
-  estimate_parasitics -placement
-  lassign [port_offsets] after_offsets
-  set shifts {SS {} FF {}}
-  foreach plan $planned {
-    lassign $plan leaf count range
-    if {![dict exists $after_offsets $leaf]} continue
-    foreach name {SS FF} {
-      set old [tcl::mathop::+ {*}[dict get $range $name]]
-      set new [tcl::mathop::+ {*}[dict get $after_offsets $leaf $name]]
-      dict lappend shifts $name [expr {($new - $old) / 2.0 / $count}]
-    }
-  }
-  dict for {name values} $shifts {
-    if {[llength $values]} {
-      dict set port_delays $name [expr {max(3.0, [lindex [lsort -real $values] [expr {[llength $values] / 2}]])}]
-    }
-  }
-  puts [format "top: port round %d, %d buffers on %d leaves, %d leaves moved up, buffer delay %.1f ps at SS, %.1f at FF" \
-    $round [tcl::mathop::+ 0 {*}[lmap plan $planned {lindex $plan 1}]] [llength $planned] $moved \
-    [dict get $port_delays SS] [dict get $port_delays FF]]
-}
-set registers [measure_registers]
-lassign [port_offsets] offsets port_after
-write_port_offsets $file "port registers after balancing" $port_after
-write_summary $file "top registers with the port leaves balanced" [latency_summary $registers]
-puts $file "buffers added ahead of the port leaves: $port_added, port leaves moved up a stage: $port_moved"
-dict for {name range} $port_after {
-  if {max(abs([lindex $range 0]), abs([lindex $range 1])) > $port_leaf_margin} {
-    puts $file [format "%s port registers outside %.0f ps of the mean at %s" $clock $port_leaf_margin $name]
-    puts [format "top: %s port registers outside %.0f ps of the mean at %s" $clock $port_leaf_margin $name]
-  }
-}
 puts $file ""
 
 # Delay the top's clock mux, on its functional input, until the top
