@@ -90,6 +90,17 @@ own-checks-top: final-top final-channel abstract-channel
 	  openroad -no_init -no_splash -exit scripts/sram_clock_gates.tcl
 	scripts/flat_timing.sh
 
+# PHY views from the final layouts, and the top timed with them attached
+.PHONY: phy-views phy-timing
+phy-views: final-top abstract-channel
+	phy/make_phy_views.py --channel-views $(CHANNEL_DIR) --top-def $(TOP_DIR)/6_final.def
+
+phy-timing: final-top abstract-channel
+	for mode in high_rate low_rate; do for corner in SS FF; do \
+	  PHY_MODE=$$mode PHY_CORNER=$$corner PHY_TOP_DIR=$(TOP_DIR) PHY_CHANNEL_DIR=$(CHANNEL_DIR) \
+	    PHY_OUT=$(BUILD)/phy_timing/$${mode}_$$corner \
+	    sta -no_init -no_splash -threads 1 -exit scripts/phy_timing.tcl || exit 1; done; done
+
 # Every level from a clean checkout to GDS, then sign-off and the own checks
 signoff-channel: gds-channel abstract-channel
 	signoff run signoff/dqrx_channel.toml -j $(SIGNOFF_JOBS)
