@@ -293,20 +293,29 @@ foreach inst $rate_gates {
   $inst setDoNotTouch 1
 }
 
-# Clock the rate-switch handshake flops from their mux input's own net. The
-# tree builder balances them with the word-clock registers, which delays
-# them by the whole insertion, so an enable would change while its clock is
-# high at the mux and cut a pulse.
-foreach {gate pattern} {u_clkroot/u_rate_f/u_nand {u_clkroot/*_f$*} u_clkroot/u_rate_h/u_nand {u_clkroot/*_h$*}} {
+# Clock the rate-switch handshake flops from a buffer of their own on the
+# mux input's net. The tree builder balances them with the word-clock
+# registers, which delays them by the whole insertion, so an enable would
+# change while its clock is high at the mux and cut a pulse. The buffer
+# keeps a clock port from driving registers with no tree between, which
+# sign-off's clock check failed on build r13, and stays off the mux's path.
+foreach {gate pattern side} {u_clkroot/u_rate_f/u_nand {u_clkroot/*_f$*} f u_clkroot/u_rate_h/u_nand {u_clkroot/*_h$*} h} {
   set mux_net [[[$block findInst $gate] findITerm A] getNet]
+  set flop_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] u_clkroot/rate_${side}_flop_buffer]
+  set flop_net [odb::dbNet_create $block u_clkroot/rate_${side}_flop_clock]
+  $flop_net setSigType CLOCK
+  [$flop_buffer findITerm A] connect $mux_net
+  [$flop_buffer findITerm Y] connect $flop_net
+  $flop_buffer setLocation {*}[[$block findInst $gate] getLocation]
+  $flop_buffer setPlacementStatus PLACED
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
       continue
     }
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect $mux_net
-    puts "channel: [$inst getName] clocked from [$mux_net getName]"
+    $clock_pin connect $flop_net
+    puts "channel: [$inst getName] clocked from [$flop_net getName]"
   }
 }
 
@@ -436,6 +445,7 @@ puts "channel: $split leaf buffers added to split wide clock leaves"
 # period at SS and FF. A load on the first stage lengthens the high phase at
 # SS and shortens it at FF, and one on the second stage shortens it at both.
 # The cells drive nothing and are kept from repair.
+set trim_loads {}
 foreach {stage cell} $rate_trim_loads {
   set stage_inst [$block findInst u_clkroot/$stage/u_nand]
   set load [odb::dbInst_create $block [[ord::get_db] findMaster $cell] u_clkroot/${stage}_trim_load]
@@ -443,8 +453,16 @@ foreach {stage cell} $rate_trim_loads {
   [$block findGroup clock_root] addInst $load
   $load setLocation {*}[$stage_inst getLocation]
   $load setPlacementStatus PLACED
-  $load setDoNotTouch 1
+  lappend trim_loads $load
   puts "channel: [$load getName] ($cell) loads [[[$stage_inst findITerm Y] getNet] getName]"
+}
+
+# Connect the load cells' supplies before keeping them from change, because
+# global_connect skips cells marked dont_touch (build r13's sign-off grid
+# check found their four supply pins on no net)
+global_connect
+foreach load $trim_loads {
+  $load setDoNotTouch 1
 }
 
 fence_root_buffers

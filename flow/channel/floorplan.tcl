@@ -162,6 +162,20 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # overflow of 0.2 and global placement stopped on divergence (GPL-0307) once
 # the core mux had a fence of its own, and a fence of fixed cells alone
 # stops it at once (GPL-0304).
+# Give the core-clock mux an inverter of test_mode of its own. Shared with
+# the word-clock mux at the south, the inverter's net crossed the partition,
+# and sign-off read 343.8 ps of slew at u_func_c's input on build r13, where
+# repair leaves it alone because test_mode is held by case analysis.
+set word_inverter [[[$block findInst u_clkroot/u_func_w/u_nand] findITerm B] getNet]
+set word_inverter [[$word_inverter getFirstOutput] getInst]
+set core_inverter [odb::dbInst_create $block [$word_inverter getMaster] u_clkroot/u_func_c/test_mode_inverter]
+[$core_inverter findITerm A] connect [[$word_inverter findITerm A] getNet]
+set core_select [odb::dbNet_create $block u_clkroot/test_mode_core_n]
+[$core_inverter findITerm Y] connect $core_select
+set core_pin [[$block findInst u_clkroot/u_func_c/u_nand] findITerm B]
+$core_pin disconnect
+$core_pin connect $core_select
+
 set path_order {u_rate_f u_rate_h u_rate_out u_func_w u_scan_w u_test_w u_scan_c u_func_c u_test_c}
 set root_cells [dict create clock_root {} core_root {}]
 foreach stage $path_order {

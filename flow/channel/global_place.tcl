@@ -11,14 +11,15 @@ set block [ord::get_db_block]
 
 # Buffer test_mode at its pin, because buffer_ports and repair_design skip
 # an input under case analysis, and it drives both test muxes and every
-# reset bypass.
+# reset bypass. Behind a BUFx4 it reached the core mux and the core reset
+# bypass at the north centre with 322 ps of slew on build r13.
 set port_net [[$block findBTerm test_mode] getNet]
 set loads_net [odb::dbNet_create $block test_mode_buffered]
 foreach iterm [$port_net getITerms] {
   $iterm disconnect
   $iterm connect $loads_net
 }
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] test_mode_buffer]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] test_mode_buffer]
 [$buffer findITerm A] connect $port_net
 [$buffer findITerm Y] connect $loads_net
 
