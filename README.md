@@ -35,27 +35,33 @@ reason from a report, a review or a failing test. Changes since the freeze:
 ## Status
 
 The design is not signed off. Both levels are routed and streamed to GDS by
-`make`. The partition (build r08, rebuilt unchanged as r10,
-`runs/r08_channel_eco.rst`, `runs/r10_top_balance.rst`) passes its whole
-`signoff run` in all three modes (SIGNOFF PASS, with `record`); its remaining
-misses are targets that sign-off does not judge. The top (build r11,
-`runs/r11_top_trunk.rst`) had one whole `signoff run --record` on its final
-layout, in all three modes; its results are below. Every item found failing
-stands in `signoff/pending` with its figure.
+`make`. The partition's latest build (r13, `runs/r13_channel_clocks.rst`)
+moves its core clock to the north edge, restitches its scan chains by clock
+leaf and builds its word-clock tree to a budget. It meets the word-clock,
+rate-mux pulse, utilization and timing targets, and its whole
+`signoff run --record` passed 23 checks and failed `grid`, `ir`,
+`electrical` and `clocks` on cells that the new clock root added. The flow
+at the head of this tree fixes three of those causes, but no build has
+taken the fixes to GDS yet. The top's figures below are still those of
+build r11 (`runs/r11_top_trunk.rst`), whose whole `signoff run --record` ran
+on its final layout in all three modes. Every item found failing stands in
+`signoff/pending` with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, lowest channel | at least 32.9 atoms per 32 word-clock cycles | 33.001 | testbench `+test=workload` |
 | Adaptation loop, sample to code | at most 7 edges | 5 edges | testbench `+test=adapt_model` |
-| Rate switch, freeze to restored update | at most 64 new word-clock cycles | 17 | testbench `+test=rate_switch` |
-| Coverage of the RTL from the testbench | 90% of lines and branches | 97.9% and 97.5% | sign-off `coverage` |
-| Partition cells | 52,000 ceiling | 59,952 after synthesis, 72,063 routed | `runs/r01_sizing.rst`, `runs/r08_channel_eco.rst` |
-| Partition utilization | at most 58% | 60.5% | `scripts/layout_metrics.tcl` |
-| Partition setup and hold WNS | at least 0 | +17.3 ps (SS), +5.0 ps (FF) | sign-off `slack` |
-| Partition clock-pin slew, TT | at most 60 ps | 55.7 ps | sign-off `clocks` |
-| Partition IR drop | at most 1% | 0.31% | sign-off `ir` |
-| Word-clock insertion and skew in the partition, SS | under 420 ps and 80 ps | 539.2 ps and 42.6 ps | `scripts/clock_tree_report.tcl` |
-| Rate-mux low phase, SS | at least 458 ps | 448.8 ps | `scripts/rate_mux_pulse.tcl` |
+| Rate switch, freeze to restored update | at most 64 new word-clock cycles | 19.0 (RTL of commit 3a04ee0) | testbench `+test=rate_switch` |
+| Coverage of the RTL from the testbench | 90% of lines and branches | 97.95% and 97.59% (RTL of commit 3a04ee0) | sign-off `coverage` |
+| Partition cells | 52,000 ceiling | 59,952 after synthesis, 63,004 routed (r13) | `runs/r01_sizing.rst`, `runs/r13_channel_clocks.rst` |
+| Partition utilization | at most 58% | 56.5% (r13) | `scripts/layout_metrics.tcl` |
+| Partition setup and hold WNS | at least 0 | +1.3 ps (SS), +5.3 ps (FF) (r13) | sign-off `slack` |
+| Partition hold buffers | about 5,000 | 4,013 (r13; r10: 13,072) | `scripts/hold_buffer_table.tcl` |
+| Partition clock-pin slew, TT | at most 60 ps | passes (r13) | sign-off `clocks` |
+| Partition IR drop | at most 1% | 0.31% (r08); not measured on r13, whose trim loads have no supply net | sign-off `ir` |
+| Word-clock insertion and skew in the partition, SS | under 420 ps and 80 ps | 418.3 ps and 40.6 ps (r13) | `scripts/clock_tree_report.tcl` |
+| Core-clock insertion and skew in the partition, from its pin, SS | 330 ps and 50 ps (its share) | 321.3 ps and 29.9 ps (r13) | `scripts/clock_tree_report.tcl` |
+| Rate-mux low phase, SS and FF | at least 458 ps | 458.11 ps and 458.26 ps (r13, STA on extracted parasitics) | `scripts/rate_mux_pulse.tcl` |
 | Top utilization | at most 52% | 53.5% | `scripts/layout_metrics.tcl` |
 | Top setup WNS, SS, functional modes | at least 0 | -90.4 ps (100 endpoints); TT +64.3 ps, FF +137.2 ps | sign-off `slack` |
 | Top hold WNS, functional modes | at least 0 | +0.1 ps (FF), +9.0 ps (SS), +10.0 ps (TT) | sign-off `slack` |
@@ -69,34 +75,25 @@ stands in `signoff/pending` with its figure.
 | Scan chains shifted on the final netlists | every chain | 8 of 8 (partition), 36 of 36 (top) | `scripts/scan_shift_sim.sh` |
 | SRAM clock pins behind a clock gate | all 10 | 10 | `scripts/sram_clock_gates.tcl` |
 
-The partition's figures come from the flow of commit 4966fbe on the RTL of
-commit 924a25b; its scan shift views, which the top's sign-off reads in
-scan_shift, come from `flow/channel/shift_view.tcl` of commit ceb3066 on
-that layout. The top's figures come from the flow of commit 1b06ba2 on the
-RTL of commit 4a5ef19, timed by the sign-off configuration of commit
-ceb3066.
+The partition's figures marked r13 come from the flow of commit 20f8e4a on
+the RTL of commit 924a25b, with its scan shift views from the same run; the
+others come from build r08 (flow of commit 4966fbe). The top's figures come
+from the flow of commit 1b06ba2 on the RTL of commit 4a5ef19, timed by the
+sign-off configuration of commit ceb3066, with the r10 partition's views.
 
-The top's flow at the head of this tree has three changes that no build has
-yet taken to GDS, so none of the figures above comes from them: a slew limit
-of 320 ps on every pin in the top's constraints, the partitions' and SRAMs'
-pins included (their views set none, and the top left the nets into `u_ch3`
-unbuffered over their last 230 um); a trunk for the partitions' scan clock
-pins beside the core clock's, rooted at the top's scan-clock NAND
-(`flow/top/trunk.tcl`); and a scan-clock balancing stage after repair
-(`flow/top/shift_balance.tcl`, database `4_shift.odb`) that moves each
-partition's scan clock, by delay at its pin or ahead of the top's
-scan-clock NAND, to the point where the worst scan_shift hold slack of the
-paths leaving the partition and of those entering it is best at SS and FF.
-A trial of that stage alone on build r11's repaired database (its scan clock
-pins still on the port's net), on placement parasitics, took the worst
-scan_shift hold per partition from -578.3, -319.1, -30.2 and -1.2 ps to
--73.4, -24.2, +20.3 and +8.1 ps (u_ch0 to u_ch3), with 48 buffers at the
-pins and one ahead of the NAND. Before any move the two sides' slacks at FF
-summed to +1.9, +24.4, +51.8 and +19.8 ps, and the on-chip-variation derates
-on the delay added to one side's clock take from that sum, so balancing
-alone cannot pass u_ch0; hold buffers on one side will be needed. A partial
-build of this flow, which stopped after this stage, left -32.0, -15.4, -2.4
-and -4.3 ps on placement parasitics (`runs/r12_shift_balance_trial.rst`).
+The top's RTL and flow at the head of this tree have not been taken to GDS,
+so none of the top's figures above comes from them. They add the RTL
+changes listed under RTL freeze; a slew limit of 320 ps on every pin, the
+partitions' and SRAMs' pins included; the partitions' core-clock trunk in
+the band above the partitions, to their north-edge pins, and a scan-clock
+trunk beside it (`flow/top/trunk.tcl`); a scan-clock balancing stage
+(`flow/top/shift_balance.tcl`, `runs/r12_shift_balance_trial.rst`); the
+read-return logic kept between its banks and the control stages beside
+their partitions (`flow/top/global_place.tcl`); register clock gates sized
+to ICGx2 and centred on their registers; SRAM clock gates kept on their
+early leaf while balancing (on r12e's tree the repair after the tree then
+took 4,265 hold buffers instead of 14,691); and the resets held inactive in
+scan_shift, which removes the -3.77 ns shift setup path of r11.
 
 The top's whole run (``signoff run signoff/dqrx_top.toml -j 8 --record``)
 passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
@@ -113,48 +110,54 @@ Closed: the specification, the reference model, the RTL at full size, the
 testbench with its 12 runs and the mutant bar at both levels, coverage (lines
 and branches, in CI), TAPS set from the first cell count, the four-state
 simulation, routing and GDS at both levels with no violation left by the
-router, the partition's whole sign-off (with an ECO stage on the routed
-database), the scan shift simulation of every chain at both levels, ECO
-stages at both levels, and at the top: hold in the functional modes at every
-corner, DRC, LVS, routing, grid, IR, crossings, power, macro, constraint,
-exception and netlist checks.
+router, the scan shift simulation of every chain at both levels, ECO stages
+at both levels; in the partition (r13) the word-clock insertion and skew,
+the rate-mux low phase in STA at SS and FF, utilization, setup and hold, and
+the hold-buffer budget; at the top (r11) hold in the functional modes at
+every corner, DRC, LVS, routing, grid, IR, crossings, power, macro,
+constraint, exception and netlist checks; the PHY view with its timing check
+(`phy/`, `make phy-timing`), the integration guide (`doc/integration.rst`)
+and the interface at every port and register.
 
 Open:
 
-- Top setup, -90.4 ps at SS on 100 endpoints: the register port's request
-  registers `u_regs.ctl_addr` and `ctl_wdata` in the west column into the
-  pins of `u_ch3`, the farthest partition (flat timing reads about 500 ps of
-  slew where the top's net enters the partition, since the partition's view
-  sets no slew limit on its inputs); `rr_ready` into the enables of the
-  read-return skid and output clock gates, whose clock pin sits about 240 ps
-  ahead of their registers; and, in the flow's own timing, `u_ch3/atom_valid`
-  into `u_rr3.drop_count`, which the placer put in the west column beside
-  the register port's read mux, 640 um from the partition's pin.
-- Top scan_shift, now timed on corners of its own with the partitions' shift
-  views: `rst_wclk_n` into the partitions' rate-mux synchronizers (-3.77 ns
-  at SS_shift), which the word clocks clock in shift too while the reset
-  carries the 2.5 ns SCAN_CLK budget, with no bound in shift; and hold from
-  the partitions into the top (-463.2 ps, output hold -246.2 ps on
-  `phy_code`), since the partitions' SCAN_CLK reaches their pins straight
-  from the port while the top's passes the core-clock mux and tree. The scan
-  shift simulation of every chain passes.
-- Core-clock insertion through the hierarchy is 708.7 ps at SS against
-  600 ps (r10: 1,101.0 ps): the partitions' trunk reaches their pins in about
-  300 ps and their registers sit 321.4 ps further in; skew 124.0 ps against
-  100 ps on the final parasitics.
-- Top signal slew: 5 pins over 320 ps at SS (worst 338.5 ps), inputs of
-  long-wire buffers.
+- Partition r13: `grid` and `ir` (two rate-mux trim loads with their
+  supplies on no net), `electrical` (slew on the static test-mode nets, and
+  no port buffer on `wclk_f` and `wclk_h`, which the rule on the rate mux
+  forbids), `clocks` (the rate-switch handshake flops on the word-clock
+  pins). The flow fixes all but the port buffers; the partition has not been
+  rebuilt with them.
+- Top setup at SS (r11: -90.4 ps on 100 endpoints): the RTL at the head
+  registers the control inputs beside each partition, takes `rr_ready` off
+  the clock-gate enables and registers the reload decision, and the flow
+  keeps the read-return logic between its banks; no build has reached
+  sign-off with them.
+- Top scan_shift hold (r11: -463.2 ps) from the partitions into the top: the
+  scan-clock trunk and balancing stage are in the flow, not yet built to
+  GDS.
+- Core-clock insertion through the hierarchy (r11: 708.7 ps at SS against
+  600 ps, skew 124.0 ps against 100 ps). The partition's share now meets its
+  budget (321.3 ps from its pin); the top's own tree sets the latest
+  register (690.6 ps on a trial tree before its gates were resized, 643.1 ps
+  after, placement parasitics). The atom's launch and capture clocks still
+  part at the port (design review of the changes from the routed builds,
+  finding 1).
+- Top signal slew (r11: 5 pins over 320 ps at SS) and CORE_CLK port-register
+  skew (r11: 51.2 ps against 41.7 ps); the ECO now repairs slew with margin,
+  and a port-register leaf step was tried and taken out after it stopped
+  a build (EST-0104).
 - Sign-off cannot judge the PHY and partition scan budgets at the top, which
   count from registers inside the partitions (a `tool:` row in
-  `signoff/pending`, retried on sign-off 1.6d with the same result); flat
-  timing stands in.
-- The partition is 15% above its 52,000-cell ceiling, both levels are over
-  their utilization limits, and the word-clock insertion is 119 ps over its
-  limit in the partition and 130 ps through the hierarchy.
-- The rate mux widens the high phase by 9.5 ps at SS, so the low phase at its
-  output (448.8 ps) is under the PHY's 458 ps bound. The 50-switch netlist
-  simulation is not built.
-- The idle-power ratio is not measured.
+  `signoff/pending`); flat timing stands in.
+- The partition is above its 52,000-cell ceiling (63,004 routed cells), and
+  the top over its utilization limit (r11: 53.5%).
+- The 50-switch netlist simulation of the rate switch is not built; the
+  pulse figure rests on STA of the final layout.
+- The idle-power ratio is not measured: a script was written, but the
+  gate-level simulation of the final netlists stopped on a Verilator
+  internal error (V3Localize), and it is not part of the tree.
+- The hand-off views lack the top's LEF and Liberty, per-mode resolved SDC
+  and per-corner SPEF (`doc/integration.rst`, Views).
 - A core reset alone returns every channel to the high rate and clears the
   state store, so every channel is reloaded with codes of 64 (the
   specification states this behaviour).
