@@ -141,3 +141,23 @@ report after global routing.
      - n/a
      - n/a
      - ``r12_shift_balance_trial.rst``
+   * - r13
+     - partition
+     - GDS, whole sign-off (23 passed, 4 failed)
+     - +1.3
+     - 0
+     - +5.3
+     - 0
+     - 0 (sign-off drc)
+     - 8,863.4
+     - ``r13_channel_clocks.rst``
+   * - r13
+     - top
+     - global route (stopped before detailed routing)
+     - -260.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r13_top_grt.rst``
