@@ -93,7 +93,11 @@ their partitions (`flow/top/global_place.tcl`); register clock gates sized
 to ICGx2 and centred on their registers; SRAM clock gates kept on their
 early leaf while balancing (on r12e's tree the repair after the tree then
 took 4,265 hold buffers instead of 14,691); and the resets held inactive in
-scan_shift, which removes the -3.77 ns shift setup path of r11.
+scan_shift, which removes the -3.77 ns shift setup path of r11. A build of
+the top at the head on the r13 partition was stopped at global route, where
+setup stood at -260.2 ps at SS on 1,136 endpoints, led by the partitions'
+acknowledge into the register port's read-data clock gate
+(`runs/r13_top_grt.rst`).
 
 The top's whole run (``signoff run signoff/dqrx_top.toml -j 8 --record``)
 passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
