@@ -180,8 +180,10 @@ insertion and skew), `scripts/flat_timing.sh` (flat timing of the top with
 each partition's netlist and parasitics, and clock insertion through the
 hierarchy), `scripts/rate_mux_pulse.tcl` (pulse at the rate-mux output),
 `scripts/sram_clock_gates.tcl` (a clock gate in front of every SRAM),
-`scripts/four_state_sim.sh` (no control output unknown after reset) and
-`scripts/scan_shift_sim.sh` (shift through every chain of the final netlist).
+`scripts/four_state_sim.sh` (no control output unknown after reset),
+`scripts/scan_shift_sim.sh` (shift through every chain of the final netlist),
+`scripts/hold_buffer_table.tcl` (hold buffers by launch and capture group)
+and `scripts/phy_timing.tcl` (the top timed with the PHY views attached).
 A miss of one of them stands in `signoff/pending` under a key without a
 colon.
 
@@ -210,6 +212,7 @@ placed partition and on the synthesized top.
 | `make views` | the hand-off views of both levels in `build/views/` |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, and the own scripts |
 | `make check-floorplan-channel`, `make check-floorplan-top` | floorplan and scan targets on the placed design |
+| `make phy-views`, `make phy-timing` | the PHY views from the final layouts, and the top timed with them at SS and FF in both rates |
 
 `build/` may be a link to a folder elsewhere. Every stage is rebuilt when the
 content of its inputs changes.
