@@ -382,3 +382,77 @@ table took findings 5 and 6, and the interface states the ``rr_valid`` reset
 behaviour of finding 8. Findings 1, 2 and 3 stay open until a build of both
 levels with the changes is timed flat, and the assertions proposed in
 findings 4, 5 and 7 are not yet in the testbench.
+
+Review of the acknowledge stage
+===============================
+
+The control stage ``g_ctl[n]`` was extended to register ``sts_ack`` and
+``sts_rdata`` beside each partition and to drop its request on the
+partition's own acknowledge, after global route on build r13 read -353.9 ps
+at SS from ``u_ch3/sts_ack`` into the register port's read-data clock gate.
+The change was read against the requirements, the specification and the
+partition's handshake, and the cases were worked cycle by cycle and traced
+in the top-level testbench (``signoff run --only
+lock,design,bench,coverage,mutants``: bench 24 of 24, lines 97.977% and
+branches 97.613%, mutants 28 of 30 and 18 of 20 of the control set). In a
+scratch copy of the testbench seven checks were written, and each was seen
+to fire on a bad input and stay quiet on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 10 40
+
+   * - #
+     - Case and result
+     - Severity
+     - Action
+   * - 1
+     - A register-port write and read. The partition's request is low from
+       the cycle after ``sts_ack``, ``part_done`` comes one cycle later than
+       before and ``part_rdata`` holds the data given with ``sts_ack``.
+     - not a fault
+     - None.
+   * - 2
+     - The sequencer's save and restore accesses back to back. The next
+       ``ctl_load`` comes two or more cycles after ``ctl_ack``, and the
+       partition's synchronized acknowledge stays high about eight cycles
+       after ``sts_ack``, so the new request waits in the stage.
+     - not a fault
+     - None.
+   * - 3
+     - ``ctl_load`` in the cycle of ``ctl_ack`` on the same channel would
+       hold ``acked`` high with the request up and stall the channel (seen
+       with a forced load in a scratch bench). It cannot happen:
+       ``seq_part_start`` comes two cycles after ``part_done`` at the
+       earliest, and the register port loads only while ``seq_busy`` and
+       ``reload_want`` are low.
+     - note
+     - The specification states the rule that a request is loaded only
+       while every ``ctl_req`` bit is low.
+   * - 4
+     - A word-clock reset during an access, and a core reset. The stage
+       keeps its request through a flush and the access completes after it
+       (``resets`` run, resets 0 to 7 cycles into a write). Every new
+       register resets on ``rst_n``.
+     - not a fault
+     - None.
+   * - 5
+     - The rate switch stops adaptation for 21.0 new-clock cycles (19.0
+       before), against 64.
+     - not a fault
+     - None.
+   * - 6
+     - The acknowledge still crosses about 640 um to the register port's
+       read-data capture, now from a top register. A clock gate there takes
+       its enable well ahead of the registers.
+     - note
+     - The read-data capture takes a load enable instead of a clock gate.
+       Report the stage's acknowledge and read data into ``u_regs`` at
+       global route.
+   * - 7
+     - The checks cannot stay in the testbench. Sign-off's design check
+       rejects a testbench that reaches inside the design, and its mutant
+       build, which flattens the design, no longer compiles with them.
+     - note
+     - Move the checks into the RTL as assertions, once they are seen to
+       fire in sign-off's own simulator build. Not done.

@@ -104,7 +104,8 @@ gearbox must therefore sustain one word a core cycle, less one cycle for every
      - register port, top registers, windows onto the partitions, the store
        and the log
    * - control registers (``g_ctl[0]`` to ``g_ctl[3]`` in ``dqrx_top``)
-     - the control inputs of each partition, registered beside its pins
+     - the control inputs, the acknowledge and the read data of each
+       partition, registered beside its pins
    * - ``dqrx_seq`` (``u_seq``)
      - store init, training, rate switch, reload after a word-clock reset
    * - ``dqrx_rr`` (``u_rr0`` to ``u_rr3``)
@@ -570,12 +571,18 @@ The top registers ``ctl_req``, ``ctl_we``, ``ctl_addr``, ``ctl_wdata``,
 ``ctl_rate`` and ``ctl_wclk_reset_clear`` of each partition once more beside
 the partition's pins (``g_ctl[n]``), so the wire from the register port and
 the sequencer has a cycle of its own. The partition therefore sees each of
-them one cycle late, and a request drops one cycle after the ``sts_ack``
-cycle. That late drop is safe because the partition accepts a request only
+them one cycle late. The stage also registers ``sts_ack`` and ``sts_rdata``
+beside the pins, because the partition launches them late in the cycle and
+the register port is up to 650 um away. The stage drops its request on the
+partition's own ``sts_ack`` and keeps it low until ``ctl_req`` falls, so the
+partition sees the request after its acknowledge only in the ``sts_ack``
+cycle itself. That is safe because the partition accepts a request only
 while its synchronized acknowledge is low, and that synchronizer still holds
-the acknowledge in the cycle after ``sts_ack``, whatever the clock ratio. The
-stage adds one core cycle to every partition access from the register port or
-the sequencer.
+the acknowledge then, whatever the clock ratio. The register port loads a
+new partition request only while every ``ctl_req`` bit is low, since a load
+in the cycle of an acknowledge on the same channel would leave the stage's
+request held low. The stage adds two core cycles to every partition access
+from the register port or the sequencer.
 
 
 Idle gating
@@ -619,6 +626,8 @@ ICG test enable is ``test_mode | scan_en``.
    * - read-return port register ``rr_data``
      - ICG on the port branch (atom landing or in the skid, reset), with
        ``rr_ready`` choosing load or hold at D
+   * - control stage read data ``g_ctl[n].rdata``
+     - ICG (``sts_ack`` of the partition, reset)
    * - every SRAM clock pin
      - own ICG (``ce`` of the access, reset)
 

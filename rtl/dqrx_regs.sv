@@ -5,7 +5,6 @@ module dqrx_regs #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_en,
 
   // register port
   input  logic         reg_req,
@@ -116,7 +115,6 @@ module dqrx_regs #(
   logic         store_access;
   logic         log_access;
   logic         ctl_ack;
-  logic         rdata_clk;
   logic         shared_free;
   logic [31:0]  local_rdata;
   logic [63:0]  window_rdata;
@@ -374,18 +372,13 @@ module dqrx_regs #(
     end
   end
 
-  // capture the read data of the acknowledged channel
-  dqrx_icg u_rdata_icg (
-    .clk(clk),
-    .en(ctl_ack | !rst_n),
-    .test_en(test_en),
-    .gclk(rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk) begin
+  // Capture the read data of the acknowledged channel by a load enable. A
+  // clock gate here takes its enable at a clock pin about 200 ps ahead of the
+  // registers, and the acknowledge comes from up to 650 um away.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_rdata <= 64'd0;
-    end else begin
+    end else if (ctl_ack) begin
       part_rdata <= sts_rdata[64*ctl_channel +: 64];
     end
   end

@@ -70,6 +70,8 @@ module dqrx_top (
   logic [3:0]   sts_rate;
   logic [3:0]   sts_ack;
   logic [255:0] sts_rdata;
+  logic [3:0]   sts_ack_q;
+  logic [255:0] sts_rdata_q;
   logic [3:0]   sts_wclk_reset;
   logic [3:0]   sts_rate_q;
   logic [3:0]   sts_wclk_reset_q;
@@ -173,10 +175,11 @@ module dqrx_top (
   // partition control stage
   // Register the control inputs of each partition beside its pins, so the
   // wire from the register port and the sequencer gets a cycle of its own.
-  // The partition sees a request one cycle later and sees it drop one cycle
-  // after sts_ack, a cycle in which its acknowledge synchronizer still blocks
-  // a new accept. The request fields load only while their own channel's
-  // request is up, which also keeps synthesis from merging the four copies.
+  // The partition sees a request one cycle later and sees it drop in the
+  // second cycle after it raised sts_ack, while its acknowledge synchronizer
+  // still blocks a new accept. The request fields load only while their own
+  // channel's request is up, which also keeps synthesis from merging the four
+  // copies.
   for (genvar n = 0; n < 4; n++) begin : g_ctl
     logic        rate;
     logic        wclk_reset_clear;
@@ -184,6 +187,10 @@ module dqrx_top (
     logic        we;
     logic [5:0]  addr;
     logic [63:0] wdata;
+    logic        acked;
+    logic        ack;
+    logic        rdata_clk;
+    logic [63:0] rdata;
 
     always_ff @(posedge core_root) begin
       if (!rst_n) begin
@@ -196,7 +203,7 @@ module dqrx_top (
       end else begin
         rate <= ctl_rate[n];
         wclk_reset_clear <= ctl_wclk_reset_clear[n];
-        req <= ctl_req[n];
+        req <= ctl_req[n] & ~sts_ack[n] & ~acked;
         if (ctl_req[n]) begin
           we <= ctl_we;
           addr <= ctl_addr;
@@ -205,6 +212,38 @@ module dqrx_top (
       end
     end
 
+    // Register the acknowledge and its read data beside the pins too, since
+    // the partition launches them late in the cycle. The request drops here
+    // on the partition's own acknowledge and stays down until the register
+    // port, one cycle behind, releases it.
+
+    always_ff @(posedge core_root) begin
+      if (!rst_n) begin
+        acked <= 1'b0;
+        ack <= 1'b0;
+      end else begin
+        acked <= ctl_req[n] & (acked | sts_ack[n]);
+        ack <= sts_ack[n];
+      end
+    end
+
+    dqrx_icg u_rdata_icg (
+      .clk(core_root),
+      .en(sts_ack[n] | !rst_n),
+      .test_en(test_en),
+      .gclk(rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk) begin
+      if (!rst_n) begin
+        rdata <= 64'd0;
+      end else begin
+        rdata <= sts_rdata[64*n +: 64];
+      end
+    end
+
+    assign sts_ack_q[n] = ack;
+    assign sts_rdata_q[64*n +: 64] = rdata;
     assign chan_rate[n] = rate;
     assign chan_wclk_reset_clear[n] = wclk_reset_clear;
     assign chan_req[n] = req;
@@ -402,7 +441,6 @@ module dqrx_top (
   dqrx_regs u_regs (
     .clk(core_root),
     .rst_n(rst_n),
-    .test_en(test_en),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),
@@ -413,8 +451,8 @@ module dqrx_top (
     .ctl_we(ctl_we),
     .ctl_addr(ctl_addr),
     .ctl_wdata(ctl_wdata),
-    .sts_ack(sts_ack),
-    .sts_rdata(sts_rdata),
+    .sts_ack(sts_ack_q),
+    .sts_rdata(sts_rdata_q),
     .sts_rate(sts_rate_q),
     .sts_wclk_reset(sts_wclk_reset_q),
     .store_ce(store_ce),

@@ -31,6 +31,7 @@ reason from a report, a review or a failing test. Changes since the freeze:
 | The read-return unit writes every landing atom into its free skid entry and opens the output clock gate whenever an atom waits, with `rr_ready` choosing load or hold at the register's D (`rtl/dqrx_rr.sv`). | Top sign-off `slack`, high_rate, SS, build r11: setup -73.0 ps from `rr_ready3` into the enable of `u_rr3.g_skid[0].u_skid_icg` (-71.4 ps `g_skid[1]`, -63.6 ps `u_out_icg`), because a gate's clock pin sits 240 to 290 ps ahead of its registers. |
 | The read-return unit counts a dropped atom one cycle after it arrives (`u_rrN.dropped`, `rtl/dqrx_rr.sv`). | Top build r11: setup -124 ps at global route (-5.4 ps at sign-off, SS) from `u_ch3/atom_valid` into `u_rr3.drop_count`, about 640 um from `u_ch3`. |
 | The register port steers the shared store and log pins by its own access flags `reg_store_ce` and `reg_log_ce` instead of `u_seq.busy` (`rtl/dqrx_regs.sv`). | Top sign-off `slack`, high_rate, SS, build r11: setup -32.5 ps from `u_seq.busy` into `u_state_ram.u_ram/wd_in[41]`, and -46.4 ps from `u_seq.busy` into `u_regs.ctl_req[0]`; `busy` selected every bit of the store, log and request muxes. |
+| Each partition's control stage `g_ctl[n]` also registers `sts_ack` and `sts_rdata` beside the partition, and drops its request on the partition's own acknowledge (`rtl/dqrx_top.sv`). The register port captures the read data by a load enable in place of its clock gate `u_rdata_icg` (`rtl/dqrx_regs.sv`). | Top flow timing at global route, build r13, SS: setup -353.9 ps from `u_ch3/sts_ack` into the enable of `u_regs.u_rdata_icg`, -143.1 ps into `u_regs.part_done` and -136.8 ps on `u_regs.part_rdata` (`runs/r13_top_grt.rst`). |
 
 ## Status
 
