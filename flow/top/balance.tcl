@@ -79,6 +79,13 @@ proc measure_registers {} {
   set found {}
   dict for {pin corners} [dict get $all $clock] {
     set iterm [sta::sta_to_db_pin $pin]
+    # Leave the core reset synchronizer on its early leaf. Its output reaches
+    # every register of the top in one cycle, and raised with the rest it
+    # launched at 633 ps and missed u_rr3.drop_count by 147.7 ps at SS after
+    # the tree (trial on the views of build r13).
+    if {[string match u_rst_core.* [[$iterm getInst] getName]]} {
+      continue
+    }
     set leaf [clock_driver $iterm]
     set gate $leaf
     while {$gate ne "NULL" && [is_buffer $gate]} {

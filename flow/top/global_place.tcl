@@ -176,6 +176,7 @@ foreach n {0 1 2 3} {
   set bank_bottom [expr {min([$left yMin], [$right yMin])}]
   if {$gap_right <= $gap_left} { error "top: the banks of u_rr$n leave no gap" }
   dict set boxes u_rr$n. [list $gap_left $bank_bottom $gap_right [$core yMax]]
+  dict set bank_span $n [list [$left xMin] [$right xMax] $bank_bottom]
 
   set pin_left Inf
   set pin_right -Inf
@@ -188,6 +189,18 @@ foreach n {0 1 2 3} {
   if {$pin_left == Inf} { error "top: u_ch$n has no control pins" }
   dict set boxes "g_ctl\[$n\]." [list [expr {min($pin_left, $gap_left)}] [[$partition getBBox] yMax] \
     [expr {max($pin_right, $gap_right)}] $bank_bottom]
+}
+
+# Put the register port's request fields in the middle of the four request
+# stages, between the banks of u_rr1 and u_rr2. Left in the west column
+# beside the port, they were 650 um from the stage of u_ch3, which is a whole
+# cycle of wire (setup -207.2 ps at SS at global route, build r13).
+lassign [dict get $bank_span 1] - centre_left centre_bottom
+lassign [dict get $bank_span 2] centre_right - bottom
+set centre_bottom [expr {max($centre_bottom, $bottom)}]
+if {$centre_right <= $centre_left} { error "top: no room between the banks of u_rr1 and u_rr2" }
+foreach field {ctl_we ctl_addr ctl_wdata} {
+  dict set boxes u_regs.$field [list $centre_left $centre_bottom $centre_right [$core yMax]]
 }
 
 # Global placement, timing driven
@@ -271,7 +284,7 @@ dict for {prefix box} $boxes {
     }
   }
   if {!$members} {
-    if {[string match u_rr* $prefix]} { error "top: no cell belongs to $prefix" }
+    if {[regexp {^u_(rr|regs)} $prefix]} { error "top: no cell belongs to $prefix" }
     puts "top: no cell belongs to $prefix, so it gets no box"
     continue
   }
