@@ -44,22 +44,9 @@ early-top: synth-top
 ci: test-model test-taps5 bench-top bench-channel coverage four-state early-channel \
   check-floorplan-channel early-top
 
-# Hand-off views of both levels: GDS, abstract, Liberty, netlist, parasitics
-# and the constraints they were built with
-.PHONY: views signoff signoff-channel signoff-top scan-sim-channel scan-sim-top \
-  own-checks-channel own-checks-top
-views: gds-channel abstract-channel shift-views-channel gds-top final-top
-	@mkdir -p $(BUILD)/views
-	cp $(CHANNEL_DIR)/dqrx_channel.lef $(CHANNEL_DIR)/dqrx_channel_SS.lib $(CHANNEL_DIR)/dqrx_channel_TT.lib \
-	  $(CHANNEL_DIR)/dqrx_channel_FF.lib $(patsubst %,$(CHANNEL_DIR)/dqrx_channel_shift_%.lib,SS TT FF) $(BUILD)/views/
-	cp $(CHANNEL_DIR)/6_final.gds $(BUILD)/views/dqrx_channel.gds
-	cp $(CHANNEL_DIR)/6_final.v $(BUILD)/views/dqrx_channel.v
-	cp $(CHANNEL_DIR)/6_final.spef $(BUILD)/views/dqrx_channel.spef
-	cp $(TOP_DIR)/6_final.gds $(BUILD)/views/dqrx_top.gds
-	cp $(TOP_DIR)/6_final.v $(BUILD)/views/dqrx_top.v
-	cp $(TOP_DIR)/6_final.spef $(BUILD)/views/dqrx_top.spef
-	cp -r constraints $(BUILD)/views/
-	@ls -l $(BUILD)/views
+# Hand-off views of both levels and the PHY, then the check for every required file
+views: views-channel views-top views-phy
+	scripts/check_views.sh $(BUILD)/views
 
 # Scan shift through every chain of the final netlists
 scan-sim-channel: final-channel

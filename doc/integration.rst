@@ -301,64 +301,72 @@ at its M6 connections (specification, Power and cells). The partition drew
 Views
 =====
 
-``make views`` builds both levels up to their final layout and copies the
-hand-off views into ``build/views/``.
+``make views`` builds both levels up to their final layout, writes the
+views that the layout stages do not keep and collects them in
+``build/views/``, one folder a level and one for the PHY. It ends by
+checking that every file in the table below is there and not empty.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 38 40
 
    * - View
-     - Partition
-     - Top
+     - ``dqrx_channel/``
+     - ``dqrx_top/``
    * - GDS
      - ``dqrx_channel.gds``
      - ``dqrx_top.gds``, the partitions' layout merged in
    * - LEF abstract
      - ``dqrx_channel.lef``
-     - not written yet
+     - ``dqrx_top.lef``
    * - Liberty, functional
      - ``dqrx_channel_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - not written yet
+     - ``dqrx_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - Liberty, scan shift
      - ``dqrx_channel_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - not written yet
+     - ``dqrx_top_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - netlist
-     - ``dqrx_channel.v``
-     - ``dqrx_top.v``
+     - ``dqrx_channel.v``, and ``dqrx_channel_pg.v`` with supply pins
+     - ``dqrx_top.v``, and ``dqrx_top_pg.v`` with supply pins
    * - parasitics
-     - ``dqrx_channel.spef``
-     - ``dqrx_top.spef``
+     - ``dqrx_channel_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``dqrx_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
    * - constraints
-     - ``constraints/dqrx_channel/``
-     - ``constraints/dqrx_top/``
+     - ``dqrx_channel_high_rate.sdc``, ``_low_rate.sdc``, ``_scan_shift.sdc``
+     - ``dqrx_top_high_rate.sdc``, ``_low_rate.sdc``, ``_scan_shift.sdc``
+
+``phy/`` holds the PHY channel's abstract, its late and early Liberty views
+at each corner, its simulation model and its guide. They are generated from
+the top's final layout and the partition views that the top was built with.
 
 The corners are the kit's SS, TT and FF. SS at 0.63 V and 100 C is the
-corner of record (specification). The partition's functional Liberty view
-holds the arcs of both word clocks, so one view a corner serves high_rate
-and low_rate. Its shift view holds the partition in scan shift with
-SCAN_CLK alone, and the top's scan_shift timing reads it. The kit has one
-set of extraction rules, so one SPEF a level serves every corner.
+corner of record (specification). Each Liberty view is written in a session
+that loads only its own corner, from constraints without port drivers, and
+carries no on-chip-variation derate. The functional views hold the arcs of
+both word clocks, so one view a corner serves high_rate and low_rate. In
+high_rate stop WCLK_H<n> at the block's ``wclk_h<n>`` pin, and in low_rate
+WCLK_F<n> at ``wclk_f<n>``, as the top does at its partitions. The shift
+views hold the block in scan shift with SCAN_CLK alone. The kit has one set
+of extraction rules, so the three SPEF files of a level hold the same
+parasitics.
 
-The constraints come as one file per mode (``high_rate.sdc``,
-``low_rate.sdc``, ``scan_shift.sdc``), each of which sources the level's
-shared constraint file. That file in turn sources the sign-off command's
-port-budget procedures and, at the top, the partition's mean register
-arrival at each corner. Read them in a session in which both are present.
+Each SDC file is one mode's constraints as the timer read them on the final
+layout, at SS and FF together. It names only ports, clocks, library cells
+and leaf pins, and every port budget that counts from a register's clock
+arrival names that register's clock pin as its reference, so you can read
+it without the sign-off procedures or the partition's arrival files. Note
+that the top's PHY budgets take the partition's arrival at SS for their
+late side and at FF for their early side.
 
 Note the following before you use the views:
 
 - The top's GDS has no SRAM layout, because the kit gives the SRAMs as
   abstracts only. Merge your own SRAM layouts.
 - The SRAMs have a typical timing view only, and every SRAM timing figure
-  carries a 10% derate (specification, Power and cells).
-- Until the top has its own LEF and Liberty, time the block with the top's
-  netlist and SPEF, the partition's Liberty views and the kit's SRAM views.
-- The RTL and the flows at the head of the tree carry changes that no build
-  has yet taken to GDS (README, RTL freeze and Status). Views built from
-  them are not the views of build r11, and none of the figures in this
-  guide comes from them.
-
+  carries a 10% derate (specification, Power and cells). The top's Liberty
+  views leave that derate out, together with the 5% on every cell.
+- The top's netlist reads ``dqrx_channel`` as a macro. A simulation or LVS
+  netlist of the whole block needs ``dqrx_channel.v`` as well.
 
 Open items
 ==========

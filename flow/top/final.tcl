@@ -42,6 +42,7 @@ foreach net [$block getNets] {
 write_db $top_dir/6_final.odb
 write_def $top_dir/6_final.def
 write_verilog $top_dir/6_final.v
+write_verilog -include_pwr_gnd $top_dir/6_final_pg.v
 puts "top: wrote 6_final.odb, .def and .v"
 
 # Parasitics for flat timing
