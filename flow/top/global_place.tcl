@@ -194,12 +194,15 @@ foreach n {0 1 2 3} {
 # Put the register port's request fields in the middle of the four request
 # stages, between the banks of u_rr1 and u_rr2. Left in the west column
 # beside the port, they were 650 um from the stage of u_ch3, which is a whole
-# cycle of wire (setup -207.2 ps at SS at global route, build r13).
+# cycle of wire (setup -207.2 ps at SS at global route, build r13). Capture
+# the partitions' read data there too, so that neither the stage of u_ch3
+# nor the register port's read mux is a whole die away (-452.2 ps at SS at
+# global route, build r14).
 lassign [dict get $bank_span 1] - centre_left centre_bottom
 lassign [dict get $bank_span 2] centre_right - bottom
 set centre_bottom [expr {max($centre_bottom, $bottom)}]
 if {$centre_right <= $centre_left} { error "top: no room between the banks of u_rr1 and u_rr2" }
-foreach field {ctl_we ctl_addr ctl_wdata} {
+foreach field {ctl_we ctl_addr ctl_wdata part_rdata} {
   dict set boxes u_regs.$field [list $centre_left $centre_bottom $centre_right [$core yMax]]
 }
 

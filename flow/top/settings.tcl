@@ -7,7 +7,12 @@ set west_column 45.0
 set channel_gap 10.5
 set east_margin 7.5
 set band_height 5.94
-set bank_channel 8.0
+# The channel between the partitions and the banks is the only run for
+# horizontal wires through the middle rows, since the partitions take every
+# layer up to M6. At 8 um, global route on build r14 detoured the reset and
+# read-data nets and read setup at -501.8 ps at SS against -5.5 ps on
+# placement parasitics.
+set bank_channel 20.0
 set bank_gap 40.0
 set north_strip 25.0
 
@@ -39,6 +44,3 @@ set register_gate_cell ICGx2_ASAP7_75t_L
 # Widest spread of a clock leaf's registers, in um, before it is split
 set leaf_span 45.0
 
-# Largest distance of a core-clock port register from the mean register
-# arrival at either corner, in ps, on placement parasitics
-set port_leaf_margin 25.0
