@@ -77,6 +77,12 @@ own-checks-top: final-top final-channel abstract-channel
 	  openroad -no_init -no_splash -exit scripts/sram_clock_gates.tcl
 	scripts/flat_timing.sh
 
+# Rate switches on the final netlists with SDF delays at SS and FF
+.PHONY: rate-switch-sim
+rate-switch-sim: final-top final-channel abstract-channel
+	RATE_SWITCH_TOP_DIR=$(TOP_DIR) RATE_SWITCH_CHANNEL_DIR=$(CHANNEL_DIR) RATE_SWITCH_OUT=$(BUILD)/rate_switch \
+	  scripts/rate_switch_sim.sh SS FF
+
 # PHY views from the final layouts, and the top timed with them attached
 .PHONY: phy-views phy-timing
 phy-views: final-top abstract-channel
