@@ -161,3 +161,13 @@ report after global routing.
      - n/a
      - n/a
      - ``r13_top_grt.rst``
+   * - r14
+     - partition
+     - GDS, SIGNOFF PASS
+     - +63.1
+     - 0
+     - +5.2
+     - 0
+     - 0 (sign-off drc)
+     - 8,832.9
+     - ``r14_channel_signoff.rst``
