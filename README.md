@@ -36,14 +36,12 @@ reason from a report, a review or a failing test. Changes since the freeze:
 ## Status
 
 The design is not signed off. Both levels are routed and streamed to GDS by
-`make`. The partition's latest build (r13, `runs/r13_channel_clocks.rst`)
-moves its core clock to the north edge, restitches its scan chains by clock
-leaf and builds its word-clock tree to a budget. It meets the word-clock,
-rate-mux pulse, utilization and timing targets, and its whole
-`signoff run --record` passed 23 checks and failed `grid`, `ir`,
-`electrical` and `clocks` on cells that the new clock root added. The flow
-at the head of this tree fixes three of those causes, but no build has
-taken the fixes to GDS yet. The top's figures below are still those of
+`make`. The partition's latest build (r14, `runs/r14_channel_signoff.rst`)
+has its core clock on the north edge, its scan chains restitched by clock
+leaf and its word-clock tree built to a budget, and its whole
+`signoff run --record` gives SIGNOFF PASS (27 checks). It meets the
+word-clock, utilization, hold-buffer and timing targets and misses the
+rate-mux pulse in STA by 1.5 ps. The top's figures below are still those of
 build r11 (`runs/r11_top_trunk.rst`), whose whole `signoff run --record` ran
 on its final layout in all three modes. Every item found failing stands in
 `signoff/pending` with its figure.
@@ -52,17 +50,18 @@ on its final layout in all three modes. Every item found failing stands in
 |---|---|---|---|
 | Throughput, lowest channel | at least 32.9 atoms per 32 word-clock cycles | 33.001 | testbench `+test=workload` |
 | Adaptation loop, sample to code | at most 7 edges | 5 edges | testbench `+test=adapt_model` |
-| Rate switch, freeze to restored update | at most 64 new word-clock cycles | 19.0 (RTL of commit 3a04ee0) | testbench `+test=rate_switch` |
-| Coverage of the RTL from the testbench | 90% of lines and branches | 97.95% and 97.59% (RTL of commit 3a04ee0) | sign-off `coverage` |
-| Partition cells | 52,000 ceiling | 59,952 after synthesis, 63,004 routed (r13) | `runs/r01_sizing.rst`, `runs/r13_channel_clocks.rst` |
-| Partition utilization | at most 58% | 56.5% (r13) | `scripts/layout_metrics.tcl` |
-| Partition setup and hold WNS | at least 0 | +1.3 ps (SS), +5.3 ps (FF) (r13) | sign-off `slack` |
-| Partition hold buffers | about 5,000 | 4,013 (r13; r10: 13,072) | `scripts/hold_buffer_table.tcl` |
-| Partition clock-pin slew, TT | at most 60 ps | passes (r13) | sign-off `clocks` |
-| Partition IR drop | at most 1% | 0.31% (r08); not measured on r13, whose trim loads have no supply net | sign-off `ir` |
-| Word-clock insertion and skew in the partition, SS | under 420 ps and 80 ps | 418.3 ps and 40.6 ps (r13) | `scripts/clock_tree_report.tcl` |
-| Core-clock insertion and skew in the partition, from its pin, SS | 330 ps and 50 ps (its share) | 321.3 ps and 29.9 ps (r13) | `scripts/clock_tree_report.tcl` |
-| Rate-mux low phase, SS and FF | at least 458 ps | 458.11 ps and 458.26 ps (r13, STA on extracted parasitics) | `scripts/rate_mux_pulse.tcl` |
+| Rate switch, freeze to restored update | at most 64 new word-clock cycles | 21.0 (RTL of commit f3a2d6f) | testbench `+test=rate_switch` |
+| Coverage of the RTL from the testbench | 90% of lines and branches | 97.977% and 97.619% (RTL of commit f3a2d6f) | sign-off `coverage` |
+| Partition cells | 52,000 ceiling | 59,952 after synthesis, 62,600 routed (r14) | `runs/r01_sizing.rst`, `runs/r14_channel_signoff.rst` |
+| Partition utilization | at most 58% | 56.3% (r14) | `scripts/layout_metrics.tcl` |
+| Partition setup and hold WNS | at least 0 | +63.1 ps (SS), +5.2 ps (FF) (r14) | sign-off `slack` |
+| Partition hold buffers | about 5,000 | 3,634 (r14; r10: 13,072) | `scripts/hold_buffer_table.tcl` |
+| Partition clock-pin slew, TT | at most 60 ps | passes (r14) | sign-off `clocks` |
+| Partition IR drop | at most 1% | 0.36% (r14) | sign-off `ir` |
+| Word-clock insertion and skew in the partition, SS | under 420 ps and 80 ps | 396.0 ps and 47.0 ps (r14) | `scripts/clock_tree_report.tcl` |
+| Core-clock insertion and skew in the partition, from its pin, SS | 330 ps and 50 ps (its share) | 296.5 ps and 32.5 ps (r14) | `scripts/clock_tree_report.tcl` |
+| Rate-mux low phase, SS and FF | at least 458 ps | 456.46 ps and 456.53 ps behind the test mux (r14, STA on extracted parasitics; r13: 458.11 and 458.26 ps) | `scripts/rate_mux_pulse.tcl` |
+| Rate-switch netlist simulation, 50 switches, SS and FF | phases at least 458 ps, resume within 64 cycles | 458.29 ps and 458.04 ps, 18.0 and 20.0 cycles (partition r13 in u_ch0, top r11) | `scripts/rate_switch_sim.sh` |
 | Top utilization | at most 52% | 53.5% | `scripts/layout_metrics.tcl` |
 | Top setup WNS, SS, functional modes | at least 0 | -90.4 ps (100 endpoints); TT +64.3 ps, FF +137.2 ps | sign-off `slack` |
 | Top hold WNS, functional modes | at least 0 | +0.1 ps (FF), +9.0 ps (SS), +10.0 ps (TT) | sign-off `slack` |
@@ -72,13 +71,12 @@ on its final layout in all three modes. Every item found failing stands in
 | Top IR drop | at most 2% | 1.19% (VDD), 1.16% (VSS) | sign-off `ir` |
 | Top DRC and LVS | no violation | pass (r11) | sign-off `drc`, `lvs` |
 | Core-clock insertion and skew through the hierarchy, SS | under 600 ps and 100 ps | 708.7 ps and 124.0 ps | `scripts/flat_timing.sh` |
-| SLVT share | at most 25% | 0.19% (partition), 9.6% (top) | `scripts/layout_metrics.tcl` |
+| SLVT share | at most 25% | 0.31% (partition, r14), 9.6% (top) | `scripts/layout_metrics.tcl` |
 | Scan chains shifted on the final netlists | every chain | 8 of 8 (partition), 36 of 36 (top) | `scripts/scan_shift_sim.sh` |
 | SRAM clock pins behind a clock gate | all 10 | 10 | `scripts/sram_clock_gates.tcl` |
 
-The partition's figures marked r13 come from the flow of commit 20f8e4a on
-the RTL of commit 924a25b, with its scan shift views from the same run; the
-others come from build r08 (flow of commit 4966fbe). The top's figures come
+The partition's figures marked r14 come from the flow of commit 3e24296 on
+the RTL of commit 924a25b, with its scan shift views from the same run. The top's figures come
 from the flow of commit 1b06ba2 on the RTL of commit 4a5ef19, timed by the
 sign-off configuration of commit ceb3066, with the r10 partition's views.
 
