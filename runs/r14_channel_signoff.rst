@@ -1,6 +1,6 @@
-==============================================
+=============================================
 r14 partition: clock-root fixes, SIGNOFF PASS
-==============================================
+=============================================
 
 What ran: the partition flow of commit 3e24296 (RTL of commit 924a25b,
 unchanged) from the floorplan to GDS and views, then

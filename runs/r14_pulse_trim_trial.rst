@@ -1,6 +1,6 @@
-===========================================
+============================================
 r14 rate-mux pulse: trim loads on the layout
-===========================================
+============================================
 
 The partition's pulse target (every phase at the rate-mux output at least
 458 ps, half the 916.6 ps WCLK_F period being 458.3 ps) has had three
