@@ -1420,6 +1420,8 @@ module dqrx_tb;
 
   task automatic test_low_rate();
     logic [63:0] status;
+    note("low_rate: loads and overrides at the high rate, no traffic");
+    override_trials("high rate");
     note("low_rate: switch to WCLK_H");
     reg_write(REG_RATE, 32'h1);
     wait_seq_idle("low_rate switch");
@@ -1439,6 +1441,8 @@ module dqrx_tb;
     drain("low_rate traffic");
     for (int n = 0; n < 4; n++)
       check_errcnt(n, "low_rate");
+    note("low_rate: loads and overrides on WCLK_H, no traffic");
+    override_trials("low rate");
     note("low_rate: back to WCLK_F");
     reg_write(REG_RATE, 32'h0);
     wait_seq_idle("high_rate switch");
@@ -2802,6 +2806,135 @@ module dqrx_tb;
     rate_switch(1, 1, "wclk_reset_reload switch");
     check_store(0, 127, "wclk_reset_reload store after the switch");
     stop_all();
+  endtask
+
+  // Write a partition register that changes phy_code once, and give the time
+  // from that change to reg_ack of the write, or -1000 if the change was wrong
+  task automatic timed_code_write(int n, int address, logic [63:0] value, logic [CODE_W-1:0] want,
+                                  string what, output real lead);
+    lead = -1000.0;
+    arm_capture(n);
+    part_write(n, address, value);
+    wait_core(24);
+    capture_armed[n] = 0;
+    if (capture_count[n] != 1)
+      fail($sformatf("%s: ch%0d phy_code changed %0d times after the write (once expected)", what, n, capture_count[n]));
+    else if (capture_value[n][0] != want)
+      fail($sformatf("%s: ch%0d phy_code after the write\n    got %s\n    exp %s", what, n,
+                     code_text(capture_value[n][0]), code_text(want)));
+    else
+      lead = reg_ack_time - capture_time[n][0];
+  endtask
+
+  function automatic logic [63:0] other_entry(logic [63:0] current);
+    logic [63:0] entry;
+    entry = random_entry(0, 1'b0);
+    if (entry == current)
+      entry[6:0] = ~entry[6:0];
+    return entry;
+  endfunction
+
+  // Loads, OVERRIDE writes and OVERRIDE_EN writes on every channel at one rate.
+  // All three reach phy_code through the code port register on the same edge
+  // after the partition performs the write, and reg_ack follows that edge by a
+  // fixed number of core cycles, so their leads on reg_ack must all fit in one
+  // core cycle. At the low rate a word-clock cycle is longer than a core
+  // cycle, so a path one edge shorter or longer always falls outside.
+  task automatic override_trials(string rate_name);
+    logic [63:0] enables;
+    logic [63:0] value;
+    logic [63:0] held [4];
+    logic [63:0] forced [4];
+    logic [CODE_W-1:0] want;
+    bit enabled [4];
+    real lead;
+    real lowest [4][3];
+    real highest [4][3];
+    real spread_low;
+    real spread_high;
+    string kinds [3];
+    string what;
+    kinds = '{"LOAD_RELEASE", "OVERRIDE", "OVERRIDE_EN"};
+
+    // Copy the live codes to SHADOW, so a load changes only pin 0. Pin 1 is
+    // overridden throughout and pin 2 toggled.
+    for (int n = 0; n < 4; n++) begin
+      for (int p = 0; p < PINS; p++)
+        part_write(n, P_SHADOW + p, pin_entry(phy_code[n], p));
+      enables = '0;
+      for (int c = 0; c < NCODES; c++)
+        enables[8*c + 1] = 1'b1;
+      part_write(n, P_OVERRIDE + 1, other_entry(pin_entry(phy_code[n], 1)));
+      part_write(n, P_OVERRIDE_EN, enables);
+      held[n] = pin_entry(phy_code[n], 2);
+      forced[n] = other_entry(held[n]);
+      part_write(n, P_OVERRIDE + 2, forced[n]);
+      enabled[n] = 0;
+      for (int k = 0; k < 3; k++) begin
+        lowest[n][k] = 1.0e9;
+        highest[n][k] = -1.0e9;
+      end
+    end
+    wait_core(24);
+
+    for (int t = 0; t < 12; t++)
+      for (int n = 0; n < 4; n++)
+        for (int k = 0; k < 3; k++) begin
+          what = $sformatf("override timing %s %s", rate_name, kinds[k]);
+          wait_core(urange(0, 0, 9));
+          random_phase(0);
+          case (k)
+            0: begin
+              value = other_entry(pin_entry(phy_code[n], 0));
+              part_write(n, P_SHADOW, value);
+              want = set_pin_entry(phy_code[n], 0, value);
+              timed_code_write(n, P_CMD, CMD_LOAD_RELEASE, want, what, lead);
+            end
+            1: begin
+              value = other_entry(pin_entry(phy_code[n], 1));
+              want = set_pin_entry(phy_code[n], 1, value);
+              timed_code_write(n, P_OVERRIDE + 1, value, want, what, lead);
+            end
+            default: begin
+              enables = '0;
+              for (int c = 0; c < NCODES; c++) begin
+                enables[8*c + 1] = 1'b1;
+                enables[8*c + 2] = !enabled[n];
+              end
+              want = set_pin_entry(phy_code[n], 2, enabled[n] ? held[n] : forced[n]);
+              enabled[n] = !enabled[n];
+              timed_code_write(n, P_OVERRIDE_EN, enables, want, what, lead);
+            end
+          endcase
+          if (lead > -999.0) begin
+            if (lead < lowest[n][k])
+              lowest[n][k] = lead;
+            if (lead > highest[n][k])
+              highest[n][k] = lead;
+          end
+        end
+
+    // one core cycle holds every lead of a channel
+    for (int n = 0; n < 4; n++) begin
+      spread_low = 1.0e9;
+      spread_high = -1.0e9;
+      for (int k = 0; k < 3; k++) begin
+        if (lowest[n][k] < spread_low)
+          spread_low = lowest[n][k];
+        if (highest[n][k] > spread_high)
+          spread_high = highest[n][k];
+      end
+      note($sformatf("override timing %s: ch%0d phy_code leads reg_ack by %0.3f..%0.3f ns (load), %0.3f..%0.3f (OVERRIDE), %0.3f..%0.3f (OVERRIDE_EN)",
+                     rate_name, n, lowest[n][0], highest[n][0], lowest[n][1], highest[n][1], lowest[n][2], highest[n][2]));
+      if (spread_high - spread_low > period_core + 0.005)
+        fail($sformatf("override timing %s: ch%0d leads of phy_code on reg_ack spread over %0.3f ns, more than one core cycle: load %0.3f..%0.3f, OVERRIDE %0.3f..%0.3f, OVERRIDE_EN %0.3f..%0.3f",
+                       rate_name, n, spread_high - spread_low, lowest[n][0], highest[n][0], lowest[n][1], highest[n][1],
+                       lowest[n][2], highest[n][2]));
+    end
+
+    // drop the overrides
+    for (int n = 0; n < 4; n++)
+      part_write(n, P_OVERRIDE_EN, 64'h0);
   endtask
 
   // main
