@@ -77,6 +77,12 @@ own-checks-top: final-top final-channel abstract-channel
 	  openroad -no_init -no_splash -exit scripts/sram_clock_gates.tcl
 	scripts/flat_timing.sh
 
+# Idle cell power against full load, from the bench's windows on the final netlists
+.PHONY: idle-power
+idle-power: final-top final-channel abstract-channel
+	IDLE_POWER_OUT=$(BUILD)/idle_power scripts/idle_power.sh $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef \
+	  $(CHANNEL_DIR)/6_final.v $(CHANNEL_DIR)/6_final.spef
+
 # Rate switches on the final netlists with SDF delays at SS and FF
 .PHONY: rate-switch-sim
 rate-switch-sim: final-top final-channel abstract-channel
