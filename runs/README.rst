@@ -171,3 +171,23 @@ report after global routing.
      - 0 (sign-off drc)
      - 8,832.9
      - ``r14_channel_signoff.rst``
+   * - r14
+     - top
+     - global route (stopped in its repair)
+     - -501.8 (before repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r15_top_grt.rst``
+   * - r15
+     - top
+     - global route, then detailed routing
+     - -43.2
+     - -8,554.4
+     - +11.0
+     - 0
+     - n/a
+     - n/a
+     - ``r15_top_grt.rst``
