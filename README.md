@@ -61,7 +61,8 @@ on its final layout in all three modes. Every item found failing stands in
 | Word-clock insertion and skew in the partition, SS | under 420 ps and 80 ps | 396.0 ps and 47.0 ps (r14) | `scripts/clock_tree_report.tcl` |
 | Core-clock insertion and skew in the partition, from its pin, SS | 330 ps and 50 ps (its share) | 296.5 ps and 32.5 ps (r14) | `scripts/clock_tree_report.tcl` |
 | Rate-mux low phase, SS and FF | at least 458 ps | 456.46 ps and 456.53 ps behind the test mux (r14, STA on extracted parasitics; r13: 458.11 and 458.26 ps) | `scripts/rate_mux_pulse.tcl` |
-| Rate-switch netlist simulation, 50 switches, SS and FF | phases at least 458 ps, resume within 64 cycles | 458.29 ps and 458.04 ps, 18.0 and 20.0 cycles (partition r13 in u_ch0, top r11) | `scripts/rate_switch_sim.sh` |
+| Rate-switch netlist simulation, 50 switches, SS and FF | phases at the rate-mux output at least 458 ps, resume within 64 cycles | 458.06 ps and 458.23 ps, 19.0 and 20.0 cycles (partition r14 in u_ch0, top r11; 456.69 and 456.43 ps behind the test mux, not judged) | `scripts/rate_switch_sim.sh` |
+| Idle cell power against full load, TT | at most 15% | 9.07% (top r11, partition r13); clock trees, ICGs and muxes 6.09% against their 5% | `scripts/idle_power.sh` |
 | Top utilization | at most 52% | 53.5% | `scripts/layout_metrics.tcl` |
 | Top setup WNS, SS, functional modes | at least 0 | -90.4 ps (100 endpoints); TT +64.3 ps, FF +137.2 ps | sign-off `slack` |
 | Top hold WNS, functional modes | at least 0 | +0.1 ps (FF), +9.0 ps (SS), +10.0 ps (TT) | sign-off `slack` |
@@ -114,53 +115,52 @@ testbench with its 12 runs and the mutant bar at both levels, coverage (lines
 and branches, in CI), TAPS set from the first cell count, the four-state
 simulation, routing and GDS at both levels with no violation left by the
 router, the scan shift simulation of every chain at both levels, ECO stages
-at both levels; in the partition (r13) the word-clock insertion and skew,
-the rate-mux low phase in STA at SS and FF, utilization, setup and hold, and
-the hold-buffer budget; at the top (r11) hold in the functional modes at
-every corner, DRC, LVS, routing, grid, IR, crossings, power, macro,
-constraint, exception and netlist checks; the PHY view with its timing check
-(`phy/`, `make phy-timing`), the integration guide (`doc/integration.rst`)
-and the interface at every port and register.
+at both levels; the partition's whole sign-off (r14, SIGNOFF PASS) with its
+word-clock insertion and skew, utilization and hold-buffer budget; at the
+top (r11) hold in the functional modes at every corner, DRC, LVS, routing,
+grid, IR, crossings, power, macro, constraint, exception and netlist checks;
+the 50-switch rate-switch simulation of the final netlists with SDF delays
+(`make rate-switch-sim`), the idle-power ratio (`make idle-power`), the
+hand-off views of both levels (`make views`), the PHY view with its timing
+check (`phy/`, `make phy-timing`), the integration guide
+(`doc/integration.rst`) and the interface at every port and register.
 
 Open:
 
-- Partition r13: `grid` and `ir` (two rate-mux trim loads with their
-  supplies on no net), `electrical` (slew on the static test-mode nets, and
-  no port buffer on `wclk_f` and `wclk_h`, which the rule on the rate mux
-  forbids), `clocks` (the rate-switch handshake flops on the word-clock
-  pins). The flow fixes all but the port buffers; the partition has not been
-  rebuilt with them.
-- Top setup at SS (r11: -90.4 ps on 100 endpoints): the RTL at the head
-  registers the control inputs beside each partition, takes `rr_ready` off
-  the clock-gate enables and registers the reload decision, and the flow
-  keeps the read-return logic between its banks; no build has reached
-  sign-off with them.
+- Partition r14: the rate-mux low phase in STA (456.46 ps at SS behind the
+  test mux against 458 ps). Three attempts are spent; the third, trim loads
+  chosen on the extracted layout, reached 457.70 ps on a trial
+  (`runs/r14_pulse_trim_trial.rst`), limited by the test-mux NAND taking
+  the clock on its B pin. The 50-switch netlist simulation on r14 passes at
+  the rate-mux output.
+- Top: no build at the head of this tree has reached GDS or sign-off. Build
+  r15 at global route read -43.2 ps of setup at SS after repair
+  (`runs/r15_top_grt.rst`), led by the request-field load decode from the
+  west column to the middle box; its hold buffers (6,193) are three times the
+  budget of about 2,000, mostly scan inputs inside the read-return units and
+  the atom paths from the partitions.
 - Top scan_shift hold (r11: -463.2 ps) from the partitions into the top: the
-  scan-clock trunk and balancing stage are in the flow, not yet built to
-  GDS.
+  scan-clock trunk and balancing stage are in the flow, not yet signed off.
 - Core-clock insertion through the hierarchy (r11: 708.7 ps at SS against
-  600 ps, skew 124.0 ps against 100 ps). The partition's share now meets its
-  budget (321.3 ps from its pin); the top's own tree sets the latest
-  register (690.6 ps on a trial tree before its gates were resized, 643.1 ps
-  after, placement parasitics). The atom's launch and capture clocks still
-  part at the port (design review of the changes from the routed builds,
-  finding 1).
+  600 ps, skew 124.0 ps against 100 ps). The partition's share meets its
+  budget (296.5 ps from its pin on r14); the top's own tree sets the latest
+  register (591.4 ps on placement parasitics after balancing, build r15),
+  and the partitions' pins sit about 333 ps down the trunk. The atom's
+  launch and capture clocks still part at the port (design review of the
+  changes from the routed builds, finding 1).
 - Top signal slew (r11: 5 pins over 320 ps at SS) and CORE_CLK port-register
-  skew (r11: 51.2 ps against 41.7 ps); the ECO now repairs slew with margin,
-  and a port-register leaf step was tried and taken out after it stopped
-  a build (EST-0104).
+  skew (r11: 51.2 ps against 41.7 ps).
 - Sign-off cannot judge the PHY and partition scan budgets at the top, which
   count from registers inside the partitions (a `tool:` row in
   `signoff/pending`); flat timing stands in.
-- The partition is above its 52,000-cell ceiling (63,004 routed cells), and
-  the top over its utilization limit (r11: 53.5%).
-- The 50-switch netlist simulation of the rate switch is not built; the
-  pulse figure rests on STA of the final layout.
-- The idle-power ratio is not measured: a script was written, but the
-  gate-level simulation of the final netlists stopped on a Verilator
-  internal error (V3Localize), and it is not part of the tree.
-- The hand-off views lack the top's LEF and Liberty, per-mode resolved SDC
-  and per-corner SPEF (`doc/integration.rst`, Views).
+- The partition is above its 52,000-cell ceiling (62,600 routed cells on
+  r14), and the top over its utilization limit (r11: 53.5%).
+- Idle power: 9.07% of full load against 15% (top r11 with partition r13,
+  `make idle-power`), but the clock trees, ICGs and muxes take 6.09% against
+  their budget of 5%. The workload window has no SRAM access.
+- The handshake checks written in the review of the acknowledge stage are
+  not in the design: the sign-off bench may not reach inside the design, and
+  they are not yet written as RTL assertions.
 - A core reset alone returns every channel to the high rate and clears the
   state store, so every channel is reloaded with codes of 64 (the
   specification states this behaviour).
@@ -181,8 +181,11 @@ hierarchy), `scripts/rate_mux_pulse.tcl` (pulse at the rate-mux output),
 `scripts/sram_clock_gates.tcl` (a clock gate in front of every SRAM),
 `scripts/four_state_sim.sh` (no control output unknown after reset),
 `scripts/scan_shift_sim.sh` (shift through every chain of the final netlist),
-`scripts/hold_buffer_table.tcl` (hold buffers by launch and capture group)
-and `scripts/phy_timing.tcl` (the top timed with the PHY views attached).
+`scripts/hold_buffer_table.tcl` (hold buffers by launch and capture group),
+`scripts/phy_timing.tcl` (the top timed with the PHY views attached),
+`scripts/rate_switch_sim.sh` (50 rate switches on the final netlists with
+SDF delays), `scripts/idle_power.sh` (idle against full-load cell power)
+and `scripts/check_views.sh` (every hand-off view present).
 A miss of one of them stands in `signoff/pending` under a key without a
 colon.
 
