@@ -83,21 +83,19 @@ sign-off configuration of commit ceb3066, with the r10 partition's views.
 
 The top's RTL and flow at the head of this tree have not been taken to GDS,
 so none of the top's figures above comes from them. They add the RTL
-changes listed under RTL freeze; a slew limit of 320 ps on every pin, the
-partitions' and SRAMs' pins included; the partitions' core-clock trunk in
-the band above the partitions, to their north-edge pins, and a scan-clock
-trunk beside it (`flow/top/trunk.tcl`); a scan-clock balancing stage
-(`flow/top/shift_balance.tcl`, `runs/r12_shift_balance_trial.rst`); the
-read-return logic kept between its banks and the control stages beside
-their partitions (`flow/top/global_place.tcl`); register clock gates sized
-to ICGx2 and centred on their registers; SRAM clock gates kept on their
-early leaf while balancing (on r12e's tree the repair after the tree then
-took 4,265 hold buffers instead of 14,691); and the resets held inactive in
-scan_shift, which removes the -3.77 ns shift setup path of r11. A build of
-the top at the head on the r13 partition was stopped at global route, where
-setup stood at -260.2 ps at SS on 1,136 endpoints, led by the partitions'
-acknowledge into the register port's read-data clock gate
-(`runs/r13_top_grt.rst`).
+changes listed under RTL freeze; a slew limit of 320 ps on every pin; the
+partitions' core-clock trunk in the band above the partitions, to their
+north-edge pins, and a scan-clock trunk beside it (`flow/top/trunk.tcl`); a
+scan-clock balancing stage (`flow/top/shift_balance.tcl`); the read-return
+logic kept between its banks, the control stages beside their partitions
+and the request fields and read data in a box between the middle banks
+(`flow/top/global_place.tcl`); a 20 um channel between the partitions and
+the banks; register clock gates sized to ICGx2 and centred; SRAM clock
+gates kept on their early leaf while balancing, and the core reset
+synchronizer too; and the resets held inactive in scan_shift, which removes
+the -3.77 ns shift setup path of r11. Build r15 of the top at the head, on
+the r14 partition, reached global route with setup at -43.2 ps at SS after
+repair (`runs/r15_top_grt.rst`).
 
 The top's whole run (``signoff run signoff/dqrx_top.toml -j 8 --record``)
 passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
