@@ -485,7 +485,9 @@ def test_cases_are_current():
         print(result.stdout)
         assert result.returncode == 0
         fresh = sorted(p.name for p in pathlib.Path(scratch).iterdir())
-        committed = sorted(p.name for p in CASES.iterdir())
+        # Hand-written cases in the folder are text files, the vectors hex files
+        committed = sorted(p.name for p in CASES.glob("*.hex"))
+        assert fresh and all(name.endswith(".hex") for name in fresh)
         assert fresh == committed
         for name in fresh:
             assert (pathlib.Path(scratch) / name).read_text() == (CASES / name).read_text(), name
