@@ -62,7 +62,7 @@ on its final layout in all three modes. Every item found failing stands in
 | Core-clock insertion and skew in the partition, from its pin, SS | 330 ps and 50 ps (its share) | 296.5 ps and 32.5 ps (r14) | `scripts/clock_tree_report.tcl` |
 | Rate-mux low phase, SS and FF | at least 458 ps | 456.46 ps and 456.53 ps behind the test mux (r14, STA on extracted parasitics; r13: 458.11 and 458.26 ps) | `scripts/rate_mux_pulse.tcl` |
 | Rate-switch netlist simulation, 50 switches, SS and FF | phases at the rate-mux output at least 458 ps, resume within 64 cycles | 458.06 ps and 458.23 ps, 19.0 and 20.0 cycles (partition r14 in u_ch0, top r11; 456.69 and 456.43 ps behind the test mux, not judged) | `scripts/rate_switch_sim.sh` |
-| Idle cell power against full load, TT | at most 15% | 9.07% (top r11, partition r13); clock trees, ICGs and muxes 6.09% against their 5% | `scripts/idle_power.sh` |
+| Idle cell power against full load, TT | at most 15% | 9.06% (top r11, partition r14); clock trees, ICGs and muxes 6.07% against their 5% | `scripts/idle_power.sh`, `runs/r14_idle_power.rst` |
 | Top utilization | at most 52% | 53.5% | `scripts/layout_metrics.tcl` |
 | Top setup WNS, SS, functional modes | at least 0 | -90.4 ps (100 endpoints); TT +64.3 ps, FF +137.2 ps | sign-off `slack` |
 | Top hold WNS, functional modes | at least 0 | +0.1 ps (FF), +9.0 ps (SS), +10.0 ps (TT) | sign-off `slack` |
@@ -153,9 +153,9 @@ Open:
   `signoff/pending`); flat timing stands in.
 - The partition is above its 52,000-cell ceiling (62,600 routed cells on
   r14), and the top over its utilization limit (r11: 53.5%).
-- Idle power: 9.07% of full load against 15% (top r11 with partition r13,
-  `make idle-power`), but the clock trees, ICGs and muxes take 6.09% against
-  their budget of 5%. The workload window has no SRAM access.
+- Idle power: 9.06% of full load against 15% (top r11 with partition r14,
+  `runs/r14_idle_power.rst`), but the clock trees, ICGs and muxes take
+  6.07% against their budget of 5%. The workload window has no SRAM access.
 - The handshake checks written in the review of the acknowledge stage are
   not in the design: the sign-off bench may not reach inside the design, and
   they are not yet written as RTL assertions.
