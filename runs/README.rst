@@ -183,7 +183,7 @@ report after global routing.
      - ``r15_top_grt.rst``
    * - r15
      - top
-     - global route, then detailed routing
+     - global route; detailed routing stopped (2,035 violations at its eighth iteration)
      - -43.2
      - -8,554.4
      - +11.0

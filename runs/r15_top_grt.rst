@@ -67,5 +67,14 @@ request fields. The hold buffers are mostly scan inputs inside the
 read-return units (2,500) and the atom paths from the partitions (1,000),
 against the specification's budget of about 2,000.
 
-Detailed routing of r15 was started to see its timing after extraction; no
-sign-off ran on it.
+Detailed routing of r15 was started to see its timing after extraction and
+stopped by hand before its ninth iteration, when the session's time ran out.
+It converged slowly, mostly on M2 to M4 (end-of-line keep-out, shorts and
+spacing)::
+
+  iteration   0      1      2      3      4      5      6      7
+  violations  24329  8228   6992   3473   2957   2795   2412   2035
+
+against r11's 253 at its fourth iteration and 0 at its ninth. No routed
+database, ECO or sign-off came from it. Where the violations lie was not
+read, because the router writes its report only at the end.

@@ -95,7 +95,8 @@ gates kept on their early leaf while balancing, and the core reset
 synchronizer too; and the resets held inactive in scan_shift, which removes
 the -3.77 ns shift setup path of r11. Build r15 of the top at the head, on
 the r14 partition, reached global route with setup at -43.2 ps at SS after
-repair (`runs/r15_top_grt.rst`).
+repair; its detailed routing converged slowly and was stopped with 2,035
+violations left (`runs/r15_top_grt.rst`).
 
 The top's whole run (``signoff run signoff/dqrx_top.toml -j 8 --record``)
 passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
@@ -132,8 +133,9 @@ Open:
   the clock on its B pin. The 50-switch netlist simulation on r14 passes at
   the rate-mux output.
 - Top: no build at the head of this tree has reached GDS or sign-off. Build
-  r15 at global route read -43.2 ps of setup at SS after repair
-  (`runs/r15_top_grt.rst`), led by the request-field load decode from the
+  r15 at global route read -43.2 ps of setup at SS after repair, and its
+  detailed routing was stopped with 2,035 violations at the eighth
+  iteration (`runs/r15_top_grt.rst`), led by the request-field load decode from the
   west column to the middle box; its hold buffers (6,193) are three times the
   budget of about 2,000, mostly scan inputs inside the read-return units and
   the atom paths from the partitions.
