@@ -133,12 +133,12 @@ Open:
   the clock on its B pin. The 50-switch netlist simulation on r14 passes at
   the rate-mux output.
 - Top: no build at the head of this tree has reached GDS or sign-off. Build
-  r15 at global route read -43.2 ps of setup at SS after repair, and its
+  r15 at global route read -43.2 ps of setup at SS after repair, led by the
+  request-field load decode from the west column to the middle box, and its
   detailed routing was stopped with 2,035 violations at the eighth
-  iteration (`runs/r15_top_grt.rst`), led by the request-field load decode from the
-  west column to the middle box; its hold buffers (6,193) are three times the
-  budget of about 2,000, mostly scan inputs inside the read-return units and
-  the atom paths from the partitions.
+  iteration (`runs/r15_top_grt.rst`). Its hold buffers (6,193) are three
+  times the budget of about 2,000, mostly scan inputs inside the
+  read-return units and the atom paths from the partitions.
 - Top scan_shift hold (r11: -463.2 ps) from the partitions into the top: the
   scan-clock trunk and balancing stage are in the flow, not yet signed off.
 - Core-clock insertion through the hierarchy (r11: 708.7 ps at SS against
