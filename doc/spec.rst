@@ -440,8 +440,12 @@ Resets
 
 Each clock domain has its own reset, asserted asynchronously and released
 through a reset synchronizer (``dqrx_rst_sync``, two flops) in its clock.
-Every other flop has a synchronous active-low reset. In test mode the reset
-synchronizers pass their input through.
+Every control flop has a synchronous active-low reset. The wide data
+registers have none: the request pipeline's fields, the second read-data
+stage, and the holding, skid and output data registers of each read-return
+unit. Each of them is qualified by a valid or request bit that is reset, or
+is loaded from reset registers within two edges of a reset. In test mode the
+reset synchronizers pass their input through.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -577,8 +581,13 @@ pipeline stage in the middle of the die copies it every cycle
 (``ctl_req_pipe``, ``ctl_we_pipe``, ``ctl_addr_pipe``, ``ctl_wdata_pipe``),
 and the control stage of each partition (``g_ctl[n]``) registers it once
 more beside the partition's pins, together with ``ctl_rate`` and
-``ctl_wclk_reset_clear``. Each wire from the west column to the middle and
-from the middle to a partition therefore has a cycle with no logic on it. The
+``ctl_wclk_reset_clear``. Each request wire from the west column to the
+middle and from the middle to a partition therefore has a cycle with no logic
+on it. The acknowledge has no such cycle: ``part_rdata`` in the middle is
+loaded by ``ctl_ack``, which selects the stage's ``sts_ack_q`` by
+``ctl_channel`` and gates it with ``ctl_req``. Both are register-port
+registers outside the middle stage, so this path carries the select logic
+over the whole distance from them to the middle. The
 partition sees a request two cycles after ``ctl_req`` rises, and
 ``ctl_rate`` one cycle after the sequencer sets it. The pipeline stage has no
 load enable, and only its request bits are reset.

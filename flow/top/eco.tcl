@@ -821,9 +821,31 @@ if {$slew_before} {
   # analysis alone: the scan enable reached three scan flops at 321 to
   # 323 ps on build r11.
   unset_case_analysis [get_ports {test_mode scan_en}]
+
+  # Keep the partitions' scan feeds out of slew repair. Each crosses a
+  # partition between two channel gaps, about 190 um with no row for a
+  # repeater, so a buffer at the gap leaves the slew as it was and adds its
+  # delay: on build r16 this took u_ch2/scan_in[0] from +28.3 to -11.3 ps of
+  # setup at SS with the slew still at 405.7 ps.
+  set feed_nets {}
+  foreach name [partition_scan_pins] {
+    set iterm [sta::sta_to_db_pin [endpoint_object $name]]
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+      lappend feed_nets $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  puts "eco: [llength $feed_nets] nets of the partitions' scan feeds kept out of slew repair"
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   foreach inst $band_cells {
     $inst setDoNotTouch 0
+  }
+  foreach net $feed_nets {
+    $net setDoNotTouch 0
   }
   lappend lines "slew repair in $eco_slew_mode: $slew_before pins over their limit before, [sta::max_slew_violation_count] on the parasitics of before the repair's own cells"
 }

@@ -215,6 +215,26 @@ foreach prefix $middle_prefixes {
   dict set boxes $prefix [list $centre_left $middle_bottom $centre_right $middle_top]
 }
 
+# Box the register port's request fields and the second read-data stage in
+# the channel at the west end, between the west column's SRAMs and the banks
+# of u_rr0, beside the sequencer and the read mux. Left free on build r17,
+# the second read-data stage settled at a mean x of 279 um, halfway back to
+# the middle stage, so that its wire into the read mux carried logic again.
+set west_prefixes {u_regs.ctl_we u_regs.ctl_addr u_regs.ctl_wdata u_regs.part_rdata_pipe u_regs.part_done_pipe}
+set west_left [$core xMin]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMax] < [lindex [dict get $bank_span 0] 0]} {
+    set west_left [expr {max($west_left, [$box xMax])}]
+  }
+}
+lassign [dict get $bank_span 0] west_right - west_top
+set west_bottom [[[$block findInst u_ch0] getBBox] yMax]
+if {$west_right <= $west_left} { error "top: no room between the west column's SRAMs and the banks of u_rr0" }
+foreach prefix $west_prefixes {
+  dict set boxes $prefix [list $west_left $west_bottom $west_right $west_top]
+}
+
 # Global placement, timing driven
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
@@ -348,6 +368,7 @@ proc spread_box {prefixes} {
     $columns [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
 }
 spread_box $middle_prefixes
+spread_box $west_prefixes
 foreach n {0 1 2 3} {
   spread_box [list "g_ctl\[$n\]."]
 }

@@ -60,6 +60,26 @@ if {[catch {check_placement -verbose} message]} {
   error "top: check_placement failed after repair: $message"
 }
 
+# Repair again on the routes of the nets that the first round changed. The
+# first round times those nets on placement estimates, and once they were
+# routed setup fell from -23.8 ps at the end of the repair to -129.6 ps at
+# SS (build r17) with no cell moved by more than 6 um.
+estimate_parasitics -global_routing
+set file [open $top_dir/reports/5_grt.rpt a]
+puts $file "after the first repair"
+top_corner_slack $file
+close $file
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+if {[catch {repair_timing -hold -hold_margin [expr {$hold_margin - 4}] -setup_margin 10} message]} {
+  puts "top: hold repair stopped: $message"
+}
+detailed_placement -max_displacement {110 60}
+global_route -end_incremental -congestion_report_file $top_dir/reports/5_grt_congestion_repair2.rpt
+if {[catch {check_placement -verbose} message]} {
+  error "top: check_placement failed after the second repair: $message"
+}
+
 # Diodes, then route them in
 repair_antennas -iterations 5 -ratio_margin 20
 if {[catch {check_placement -verbose} message]} {
