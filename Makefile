@@ -25,6 +25,11 @@ bench-top:
 bench-channel:
 	signoff run signoff/dqrx_channel.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/channel
 
+# Testbench with the handshake checks, which sign-off's bench leaves out
+.PHONY: bench-checks
+bench-checks:
+	scripts/bench_checks.sh
+
 # Line and branch coverage from the testbench, at least 90%
 coverage:
 	signoff run signoff/dqrx_top.toml --only lock,design,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/coverage
@@ -41,7 +46,7 @@ early-top: synth-top
 	signoff run signoff/dqrx_top.toml --early $(BUILD)/dqrx_top/1_synth.v --out $(BUILD)/ci/top_early
 
 # Everything that CI runs
-ci: test-model test-taps5 bench-top bench-channel coverage four-state early-channel \
+ci: test-model test-taps5 bench-top bench-checks bench-channel coverage four-state early-channel \
   check-floorplan-channel early-top
 
 # Hand-off views of both levels and the PHY, then the check for every required file

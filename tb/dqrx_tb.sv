@@ -899,6 +899,23 @@ module dqrx_tb;
   logic [31:0] reg_result;
   real reg_ack_time;
 
+  // word-side partition writes, reported by the handshake checks where they are bound
+  bit write_probe;
+  bit write_log_on;
+  real write_time [4][$];
+  int write_address [4][$];
+
+  function automatic void probe_attached();
+    write_probe = 1;
+  endfunction
+
+  function automatic void partition_written(int n, int address);
+    if (!write_log_on)
+      return;
+    write_time[n].push_back($realtime);
+    write_address[n].push_back(address);
+  endfunction
+
   function automatic void core_step();
     bit transfer;
     core_cycles++;
@@ -1617,6 +1634,16 @@ module dqrx_tb;
     wait_seq_idle("resets common reload");
     stop_all();
     drain("resets");
+
+    // word-clock reset in every cycle of a partition write, at both rates
+    reset_sweep(urand(0, 4), "high rate");
+    note("resets: switch to WCLK_H");
+    reg_write(REG_RATE, 32'h1);
+    wait_seq_idle("resets switch to WCLK_H");
+    reg_expect(REG_RATE, 32'h000000f1, 32'h000000f1, "resets switch to WCLK_H");
+    for (int n = 0; n < 4; n++)
+      phy_low[n] = 1;
+    reset_sweep(urand(0, 4), "low rate");
   endtask
 
   // Word-clock reset of an idle channel whose registers all hold other values
@@ -1716,6 +1743,211 @@ module dqrx_tb;
     note($sformatf("resets: ch%0d reset %0d cycles into a partition write, GAIN reads %03h", n, delay, value[11:0]));
     wait_seq_idle("resets after a partition write");
     part_write(n, P_GAIN, 64'h666);
+  endtask
+
+  // Word-clock reset of one channel in every core cycle of a high-half GAIN
+  // write, from the cycle in which reg_req rises to the reg_ack cycle
+  task automatic reset_sweep(int n, string rate_name);
+    logic [63:0] value;
+    logic [31:0] word;
+    logic [11:0] gain;
+    logic [11:0] held;
+    logic [11:0] want;
+    logic [11:0] other_gain [4];
+    logic [63:0] other_enable [4];
+    real start;
+    real edge_time;
+    real assert_time;
+    real release_time;
+    int ack_cycle;
+    int first_ack;
+    int last_ack;
+    bit early;
+    bit ack_first;
+    int written_before;
+    int written_during;
+    int written_after;
+    int count_before;
+    int count_after_ack;
+    int count_after;
+    int count_twice;
+    int count_early;
+    int count_late;
+    string what;
+    string outcome;
+    what = $sformatf("resets: %s ch%0d", rate_name, n);
+
+    // other channels hold values of their own
+    for (int m = 0; m < 4; m++) begin
+      if (m == n)
+        continue;
+      other_gain[m] = 12'(urange(0, 0, 12'hfff));
+      if (other_gain[m] == 12'h666)
+        other_gain[m] = 12'h999;
+      other_enable[m] = rand64(0);
+      other_enable[m][63:8*NCODES] = '0;
+      part_write(m, P_GAIN, 64'(other_gain[m]));
+      part_write(m, P_OVERRIDE_EN, other_enable[m]);
+    end
+
+    // Clear AUTO_RELOAD for the sweep, because a reload after every reset
+    // would take most of its time. The resets 0 to 7 cycles into a write
+    // above keep it set.
+    wait_seq_idle(what);
+    reg_write(REG_AUTO_RELOAD, 32'h0);
+
+    // find the reg_ack cycle of an undisturbed write
+    first_ack = 1 << 30;
+    last_ack = 0;
+    for (int r = 0; r < 4; r++) begin
+      reg_write(part_addr(n, P_GAIN, 0), 32'h666);
+      fork
+        reg_write(part_addr(n, P_GAIN, 1), 32'h0);
+        begin
+          wait (reg_state == 1);
+          start = core_edge;
+        end
+      join
+      ack_cycle = int'((reg_ack_time - start) / period_core);
+      if (ack_cycle < first_ack)
+        first_ack = ack_cycle;
+      if (ack_cycle > last_ack)
+        last_ack = ack_cycle;
+      wait_core(urange(0, 0, 5));
+    end
+    note($sformatf("%s: undisturbed GAIN write acknowledged in cycle %0d to %0d", what, first_ack, last_ack));
+
+    held = 12'h666;
+    count_before = 0;
+    count_after_ack = 0;
+    count_after = 0;
+    count_twice = 0;
+    count_early = 0;
+    count_late = 0;
+    for (int cycle = 0; cycle <= last_ack; cycle++) begin
+      reg_read(REG_SEQ_STATUS, word);
+      if (word[0])
+        fail($sformatf("%s: sequencer busy before the write of cycle %0d, SEQ_STATUS %08h", what, cycle, word));
+      do
+        gain = 12'(urange(0, 0, 12'hfff));
+      while (gain == 12'h666 || gain == held);
+      reg_write(part_addr(n, P_GAIN, 0), 32'(gain));
+      for (int m = 0; m < 4; m++) begin
+        write_time[m].delete();
+        write_address[m].delete();
+      end
+      write_log_on = 1;
+
+      // reset in the chosen cycle at a random point of it
+      fork
+        reg_write(part_addr(n, P_GAIN, 1), 32'h0);
+        begin
+          wait (reg_state == 1);
+          start = core_edge;
+          edge_time = start;
+          if (cycle > 0) begin
+            wait_core(cycle);
+            edge_time = $realtime;
+          end
+          #(edge_time + 0.001 * real'(urange(0, 150, 750)) - $realtime);
+          assert_time = $realtime;
+          release_time = assert_time + RESET_LENGTH;
+          wclk_reset(n, 0);
+        end
+      join
+      ack_cycle = int'((reg_ack_time - start) / period_core);
+
+      // An access taken before the reset is complete, and the reset then
+      // clears GAIN. Any other access completes after the reset.
+      early = reg_ack_time < release_time;
+      ack_first = reg_ack_time < assert_time;
+      want = early ? 12'h666 : gain;
+      part_read(n, P_GAIN, value);
+      if (value != 64'(want))
+        fail($sformatf("%s: reset in cycle %0d, reg_ack in cycle %0d, GAIN reads %016h, expected %03h (written %03h)",
+                       what, cycle, ack_cycle, value, want, gain));
+      reg_read(part_addr(n, P_OVERRIDE_EN, 0), word);
+      if (word != 32'h0)
+        fail($sformatf("%s: reset in cycle %0d, OVERRIDE_EN reads %08h after the reset", what, cycle, word));
+      write_log_on = 0;
+      held = value[11:0];
+      if (early)
+        count_early++;
+      else
+        count_late++;
+
+      // count the writes that the word side performed
+      outcome = early ? "GAIN at its reset value" : "GAIN written";
+      if (write_probe) begin
+        written_before = 0;
+        written_during = 0;
+        written_after = 0;
+        for (int m = 0; m < 4; m++)
+          for (int i = 0; i < write_time[m].size(); i++) begin
+            if (m == n && write_address[m][i] == P_GAIN) begin
+              if (write_time[m][i] < assert_time)
+                written_before++;
+              else if (write_time[m][i] <= release_time)
+                written_during++;
+              else
+                written_after++;
+            end else begin
+              fail($sformatf("%s: reset in cycle %0d, ch%0d register %02h written at %0.3f ns", what, cycle, m,
+                             write_address[m][i], write_time[m][i]));
+            end
+          end
+        if (written_during > 0)
+          fail($sformatf("%s: reset in cycle %0d, GAIN written while the channel was in reset", what, cycle));
+        if (early ? (written_before != 1 || written_after != 0) : (written_before > 1 || written_after != 1))
+          fail($sformatf("%s: reset in cycle %0d, reg_ack in cycle %0d, GAIN written %0d time(s) before the reset and %0d after it",
+                         what, cycle, ack_cycle, written_before, written_after));
+        if (early) begin
+          count_before++;
+          if (ack_first)
+            count_after_ack++;
+          outcome = "written before the reset only";
+        end else if (written_before == 1) begin
+          count_twice++;
+          outcome = "written before the reset and again after it";
+        end else begin
+          count_after++;
+          outcome = "written after the reset only";
+        end
+      end
+      note($sformatf("%s: reset in cycle %0d, reg_ack in cycle %0d, GAIN reads %03h, %s", what, cycle, ack_cycle,
+                     value[11:0], outcome));
+    end
+
+    // other channels untouched
+    for (int m = 0; m < 4; m++) begin
+      if (m == n)
+        continue;
+      part_read(m, P_GAIN, value);
+      if (value != 64'(other_gain[m]))
+        fail($sformatf("%s: ch%0d GAIN reads %016h after the sweep, expected %03h", what, m, value, other_gain[m]));
+      part_read(m, P_OVERRIDE_EN, value);
+      if (value != other_enable[m])
+        fail($sformatf("%s: ch%0d OVERRIDE_EN reads %016h after the sweep, expected %016h", what, m, value, other_enable[m]));
+    end
+
+    // reload the channel once
+    reg_write(REG_AUTO_RELOAD, 32'h1);
+    wait_seq_idle(what);
+
+    // every outcome must have been met
+    if (write_probe) begin
+      $display("resets: %s sweep on ch%0d, reset in cycles 0 to %0d: write performed before the reset only %0d (reset after reg_ack %0d), after it only %0d, twice %0d",
+               rate_name, n, last_ack, count_before, count_after_ack, count_after, count_twice);
+      if (count_before == 0 || count_after == 0 || count_twice == 0)
+        fail($sformatf("%s: the sweep missed an outcome (before %0d, after %0d, twice %0d)", what, count_before,
+                       count_after, count_twice));
+    end else begin
+      $display("resets: %s sweep on ch%0d, reset in cycles 0 to %0d: acknowledged before the reset ended %0d, after it %0d (no write probe, word side not counted)",
+               rate_name, n, last_ack, count_early, count_late);
+      if (count_early == 0 || count_late == 0)
+        fail($sformatf("%s: the sweep missed an outcome (acknowledged before the release %0d, after it %0d)", what,
+                       count_early, count_late));
+    end
   endtask
 
   // Expected log entry of one step, for some window word count
@@ -2977,6 +3209,8 @@ module dqrx_tb;
     vector_count = 0;
     worst_switch_cycles = 0.0;
     save_policy = -1;
+    write_probe = 0;
+    write_log_on = 0;
     for (int n = 0; n < 4; n++) begin
       phy_sample[n] = '0;
       phy_mode[n] = MODE_IDLE;
