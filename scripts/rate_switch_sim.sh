@@ -43,9 +43,10 @@ done
 mkdir -p "$out"
 say "top $top_dir, partition $channel_dir, partition netlist in u_ch${gate_channels//,/, u_ch}, corners $corners, output $out"
 
-# Build the cell models of every master in the netlists, from the kit's Liberty
+# Build the cell models of every master in the netlists and of the kit cells
+# that the RTL of the other channels instantiates, from the kit's Liberty
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
-cat "$channel_dir/6_final.v" "$top_dir/6_final.v" \
+cat "$channel_dir/6_final.v" "$top_dir/6_final.v" rtl/dqrx_icg.sv rtl/dqrx_clk_nand2.sv \
   | awk '/^ +[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(/ && $1 ~ /_ASAP7_75t_/ && $1 !~ /^(FILLER|TAPCELL|DECAP)/ { print $1 }' \
   | sort -u > "$out/masters.txt"
 libraries=()
