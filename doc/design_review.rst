@@ -629,3 +629,30 @@ No finding shows a functional fault in the RTL. Finding 4 needs a wider
 reset sweep in the testbench, findings 6 and 7 need placement boxes, a
 report at the next global route and corrections to the specification, and
 finding 7 may need the local capture if those endpoints fail.
+
+Follow-up on build r18
+----------------------
+
+Build r18 (``runs/r18_top.rst``) is the first layout of the pipeline RTL.
+
+- Finding 3. Both checks are assertions in the testbench, bound into the
+  register port (``tb/dqrx_handshake_checks.sv``). Sign-off's bench rejects
+  a bind into the design, so ``make bench-checks`` runs all twelve bench
+  runs with them, in CI. No run has fired either of them.
+- Finding 4. The ``resets`` run now asserts the word-clock reset of one
+  channel in every core cycle of a high-half ``GAIN`` write, from the
+  request to ``reg_ack``, at both rates, and checks each outcome against the
+  collision table. With seed 2 the write was performed twice in 2 of 19
+  cases at the high rate and 2 of 24 at the low rate, as the table allows.
+  Reads, commands, sequencer accesses and core resets are not swept, and
+  the sweep runs with the reload after a reset switched off.
+- Finding 6. The request fields, ``part_rdata_pipe`` and ``part_done_pipe``
+  are boxed at the west end of the channel beside the sequencer. At global
+  route they settled at a mean x of 59 to 72 um. The second stage's worst
+  setup was +75.0 ps and its worst hold +128.8 ps.
+- Finding 7. At global route the 64 middle-capture endpoints read -1.8 ps
+  at worst (one under 0), ``ctl_req`` +54.2 ps and ``ctl_channel``
+  +6.2 ps. After the ECO the flow's own report on the routed layout reads
+  +5.6 ps of setup at SS over every endpoint, so the local capture was not
+  built; sign-off's reading of r18 is in its record. The Crossings and Resets sections of the specification were
+  corrected.
