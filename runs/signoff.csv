@@ -1,22 +1,22 @@
 name,figure,value
 dqrx_channel,bench_atoms_per_32_wclk,32.99
-dqrx_channel,bench_idle_end_ns,5169.1
-dqrx_channel,bench_idle_start_ns,4502.5
-dqrx_channel,bench_workload_end_ns,3996.5
-dqrx_channel,bench_workload_start_ns,1329.7
-dqrx_channel,cell_area_um2,8832.86
+dqrx_channel,bench_idle_end_ns,5280
+dqrx_channel,bench_idle_start_ns,4613.4
+dqrx_channel,bench_workload_end_ns,4054
+dqrx_channel,bench_workload_start_ns,1387.2
+dqrx_channel,cell_area_um2,8832.78
 dqrx_channel,core_area_um2,15685.7
 dqrx_channel,die_area_um2,16264.3
 dqrx_channel,excepted_endpoints,1734
 dqrx_channel,exceptions,23
-dqrx_channel,hold_slack_ns,0.005171
+dqrx_channel,hold_slack_ns,0.005183
 dqrx_channel,max_delays_ns,0.8
 dqrx_channel,period_ns,0.91665
-dqrx_channel,power_mw,24.9041
-dqrx_channel,setup_slack_ns,0.063095
+dqrx_channel,power_mw,24.4374
+dqrx_channel,setup_slack_ns,0.066157
 dqrx_channel,synth_cells,59952
 dqrx_channel,timed_endpoints,52873
-dqrx_channel,wire_length_um,317613
+dqrx_channel,wire_length_um,317682
 dqrx_top,bench_atoms_per_32_wclk,32.99
 dqrx_top,bench_idle_end_ns,5169.1
 dqrx_top,bench_idle_start_ns,4502.5
