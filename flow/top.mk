@@ -107,7 +107,7 @@ $(eval $(call top_stamp,repair,flow/top/cts_repair.tcl $(TOP_SETUP) $(TOP_SDC) $
 $(eval $(call top_stamp,shift,flow/top/shift_balance.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED) $(wildcard $(TOP_SHIFT_VIEWS))))
 $(eval $(call top_stamp,grt,flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC)))
 $(eval $(call top_stamp,route,flow/top/detail_route.tcl $(TOP_SETUP)))
-$(eval $(call top_stamp,eco,flow/top/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED)))
+$(eval $(call top_stamp,eco,flow/top/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED) $(wildcard $(TOP_SHIFT_VIEWS))))
 $(eval $(call top_stamp,final,flow/top/final.tcl $(TOP_SETUP)))
 $(eval $(call top_stamp,report,flow/top/report.tcl $(TOP_SETUP) $(TOP_SDC)))
 $(eval $(call top_stamp,check,scripts/check_floorplan.tcl flow/top/targets.tcl flow/top/settings.tcl))
@@ -196,12 +196,14 @@ $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/4_shift.odb $(TOP_DIR)/stamps/grt.md5
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_grt.odb $(TOP_DIR)/stamps/route.md5
 	$(call top_openroad,5_route,flow/top/detail_route.tcl,,,8)
 
-# Slew repair and hold delay cells on extracted parasitics, routed
-# incrementally
+# Slew repair, hold delay cells and the scan-clock moves in scan shift on
+# extracted parasitics, routed incrementally; its scan shift sessions read
+# the shift views
 eco-top: $(TOP_DIR)/5_eco.odb
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/eco.md5
-	$(call top_openroad,5_eco,flow/top/eco.tcl,,,8)
+	$(call top_openroad,5_eco,flow/top/eco.tcl,TOP_SHIFT_LIB_SLOW=$(word 1,$(TOP_SHIFT_VIEWS)) \
+	  TOP_SHIFT_LIB_FAST=$(word 2,$(TOP_SHIFT_VIEWS)),,8)
 
 # Fill, final database, netlist and parasitics
 final-top: $(TOP_DIR)/6_final.odb

@@ -1,10 +1,10 @@
 # Top-level ECO on the routed database: slew repair and hold delay cells on
 # extracted parasitics, then incremental routing
 #
-# The steps follow the partition's ECO stage (flow/channel/eco.tcl). The top
-# times only the functional modes here: in scan_shift its timer reads the
-# partitions by their functional views, which leave SCAN_CLK out, so delay
-# cells planned there would pad paths that do not exist.
+# The steps follow the partition's ECO stage (flow/channel/eco.tcl). The
+# functional modes' sessions read the partitions by their functional views,
+# which leave SCAN_CLK out; the scan shift sessions read the shift views and
+# move the scan clocks as the balancing stage does, on the routed layout.
 
 source [file join [file dirname [info script]] setup.tcl]
 set eco_script [info script]
@@ -34,6 +34,17 @@ set eco_slew_mode high_rate
 # arrival, in ps, tighter than sign-off's 41.7 ps
 set eco_port_clock CORE_CLK
 set eco_port_reach 35.0
+# Scan shift hold: margin, the window of slack read, delay cells at most on
+# one endpoint, buffers at most in one move, and the chains' cells, as the
+# balancing stage's (flow/top/shift_balance.tcl). Moves under the least are
+# left out, in ps at SS.
+set eco_shift_margin 5
+set eco_shift_window 300
+set eco_shift_max_cells 8
+set eco_shift_max_buffers 8
+set eco_shift_top_cell BUFx2_ASAP7_75t_L
+set eco_shift_pin_cell BUFx4_ASAP7_75t_L
+set eco_shift_least 5.0
 
 proc read_lines {file} {
   set handle [open $file]
@@ -273,6 +284,74 @@ proc partition_scan_pins {} {
   return $names
 }
 
+# Side of a scan shift hold endpoint: B for a partition's PHY inputs, C for
+# its PHY code outputs, port for the other output ports, pad for the rest
+proc shift_side {name} {
+  if {[regexp {^u_ch([0-3])/phy_(sample|valid)} $name -> n]} {
+    return B$n
+  }
+  if {[regexp {^phy_code([0-3])} $name -> n]} {
+    return C$n
+  }
+  if {[string first / $name] < 0} {
+    return port
+  }
+  # The partitions' scan inputs keep the cells that the functional modes
+  # plan on them, whose setup those modes check
+  if {[regexp {^u_ch[0-3]/scan_in} $name]} {
+    return port
+  }
+  return pad
+}
+
+# Buffers ahead of the top's scan-clock NAND, which make every top register
+# later in shift against the partitions, and at each partition's scan clock
+# pin, which make that partition later: the balancing stage's chains,
+# lengthened. Returns the new instances.
+proc shift_moves {top_count pin_counts} {
+  global eco_shift_top_cell eco_shift_pin_cell
+  set added {}
+  if {$top_count > 0} {
+    lappend added {*}[shift_chain u_core_nand_scan.u_nand/A $top_count eco_scan_top $eco_shift_top_cell NULL]
+  }
+  set band [[ord::get_db_block] findGroup port_band]
+  foreach n {0 1 2 3} count $pin_counts {
+    if {$count > 0} {
+      lappend added {*}[shift_chain u_ch$n/scan_clk $count eco_scan_pin_u_ch$n $eco_shift_pin_cell $band]
+    }
+  }
+  return $added
+}
+
+proc shift_chain {pin_name count prefix cell group} {
+  set block [ord::get_db_block]
+  set pin [sta::find_pin $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set net [$iterm getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set chain {}
+  for {set index 0} {$index < $count} {incr index} {
+    set name ${prefix}_$index
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+      -buffer_name $name -net_name ${name}_net]
+    if {$buffer eq "" || $buffer eq "NULL"} {
+      error "eco: no buffer was inserted before $pin_name"
+    }
+    set inst [sta::sta_to_db_inst $buffer]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+    lappend chain $inst
+    set pin [sta::find_pin "[$inst getName]/A"]
+  }
+  [[sta::sta_to_db_pin $pin] getNet] setDoNotTouch $kept
+  return $chain
+}
+
 # Extraction session, started below. Extract in a session of its own,
 # because extract_parasitics rewrites the wires it reads and would break the
 # routing of the session that saves them. The rules hold one model, so one
@@ -443,6 +522,145 @@ if {[info exists ::env(TOP_ECO_MODE)]} {
     close $handle
   }
 
+  puts $out done
+  close $out
+  exit
+}
+
+# Scan shift session, started below. Sign-off times scan shift on corners
+# whose partition views hold the partition in shift, and the flow's
+# balancing stage moved each partition's scan clock on placement
+# parasitics. This session reads the routed layout in scan shift with the
+# shift views (the caller sets them as the partition views) and the delay
+# cells planned so far, puts in the scan-clock moves that it is given, and
+# writes each side's worst hold slack at each corner: the PHY inputs of each
+# partition (B), which the moves mend, its PHY code outputs (C), which they
+# trade against, and every other endpoint (pad), which delay cells mend.
+# With a shift plan it plans those delay cells.
+if {[info exists ::env(TOP_ECO_SHIFT)]} {
+  set spef $::env(TOP_ECO_SPEF)
+  top_load $::env(TOP_ECO_DB)
+  set block [ord::get_db_block]
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  top_read_sdc scan_shift
+  # OpenSTA passes no rising edge through a clock gate whose test enable is
+  # held at 1 by case analysis; sign-off times those registers, so test mode
+  # is held at the clock muxes' select pins, as in the flow's own report.
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_pins u_core_nand_scan.u_nand/B]
+  set_case_analysis 0 [get_pins u_core_nand_func.u_nand/B]
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  foreach variable {TOP_ECO_PLAN TOP_ECO_SHIFT_PLAN} {
+    if {[info exists ::env($variable)] && [file exists $::env($variable)]} {
+      foreach name [read_lines $::env($variable)] {
+        add_delay_cell $name
+      }
+    }
+  }
+  set moves $::env(TOP_ECO_SHIFT_MOVES)
+  shift_moves [lindex $moves 0] [lrange $moves 1 4]
+  set out [open $::env(TOP_ECO_OUT) w]
+
+  # Worst slack of each side at each corner
+  foreach corner {SS FF} {
+    set worst [dict create pad Inf port Inf]
+    foreach n {0 1 2 3} {
+      dict set worst B$n Inf
+      dict set worst C$n Inf
+    }
+    foreach end [report_ends -path_delay min -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $eco_shift_window] {
+      lassign $end name slack
+      set side [shift_side $name]
+      if {$slack < [dict get $worst $side]} {
+        dict set worst $side $slack
+      }
+    }
+    dict for {side slack} $worst {
+      puts $out [join [list worst $corner $side $slack] \t]
+    }
+  }
+
+  # Delay cells on the endpoints that no move mends, both corners at once;
+  # a cell that takes the endpoint's setup in shift under its margin is
+  # taken out again
+  if {[info exists ::env(TOP_ECO_SHIFT_PLAN)]} {
+    set plan {}
+    if {[file exists $::env(TOP_ECO_SHIFT_PLAN)]} {
+      set plan [read_lines $::env(TOP_ECO_SHIFT_PLAN)]
+    }
+    set misses {}
+    foreach end [report_ends -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $eco_shift_margin] {
+      lassign $end name slack
+      if {[shift_side $name] eq "pad" && ![dict exists $misses $name]} {
+        dict set misses $name $slack
+      }
+    }
+    dict for {name slack} $misses {
+      set pin [endpoint_object $name]
+      set cells 0
+      while {[get_property $pin slack_min] < $eco_shift_margin && $cells < $eco_shift_max_cells} {
+        set cell [get_full_name [add_delay_cell $name]]
+        if {[get_property $pin slack_max] < $eco_setup_margin} {
+          if {[llength [get_cells -quiet $cell]] != 1} {
+            error "eco: the trial cell $cell is not found"
+          }
+          remove_buffers $cell
+          break
+        }
+        lappend plan $name
+        incr cells
+      }
+      puts $out [join [list mend $name $cells $slack [get_property $pin slack_min]] \t]
+    }
+    set handle [open $::env(TOP_ECO_SHIFT_PLAN) w]
+    puts $handle [join $plan \n]
+    close $handle
+  }
+  puts $out done
+  close $out
+  exit
+}
+
+# Setup check of the scan shift delay cells in one functional mode, started
+# below. The shift cells stand on D pins that the functional modes time too:
+# with every planned cell in place, each endpoint of the shift plan whose
+# setup falls under the margin is named, and its shift cells are dropped.
+if {[info exists ::env(TOP_ECO_CHECK)]} {
+  set mode $::env(TOP_ECO_CHECK)
+  set spef $::env(TOP_ECO_SPEF)
+  top_load $::env(TOP_ECO_DB)
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  read_eco_sdc $mode
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  foreach name [read_lines $::env(TOP_ECO_PLAN)] {
+    add_delay_cell $name
+  }
+  set shift_plan [read_lines $::env(TOP_ECO_SHIFT_PLAN)]
+  foreach name $shift_plan {
+    add_delay_cell $name
+  }
+  set out [open $::env(TOP_ECO_OUT) w]
+  foreach name [lsort -unique $shift_plan] {
+    set slack [get_property [endpoint_object $name] slack_max]
+    if {$slack < $eco_setup_margin} {
+      puts $out [join [list drop $name $slack] \t]
+    }
+  }
   puts $out done
   close $out
   exit
@@ -661,6 +879,148 @@ proc time_scan_inputs {phase odb spef mend} {
   return $results
 }
 
+# One scan shift session: the worst slack of each side at each corner, and
+# with mend set the delay cells planned. Moves are the buffer counts ahead
+# of the top's scan-clock NAND and at each partition's scan clock pin.
+proc shift_session {phase odb spef moves mend} {
+  global eco_dir
+  set table $eco_dir/$phase.tsv
+  set settings [list TOP_ECO_SHIFT=1 TOP_ECO_DB=$odb TOP_ECO_SPEF=$spef TOP_ECO_OUT=$table \
+    TOP_ECO_SHIFT_MOVES=$moves TOP_CHANNEL_LIB_SLOW=$::env(TOP_SHIFT_LIB_SLOW) \
+    TOP_CHANNEL_LIB_FAST=$::env(TOP_SHIFT_LIB_FAST)]
+  if {$mend} {
+    lappend settings TOP_ECO_PLAN=$eco_dir/plan.txt TOP_ECO_SHIFT_PLAN=$eco_dir/shift_plan.txt
+  }
+  run_session_or_stop $phase $settings
+  set lines [read_lines $table]
+  if {[lindex $lines end] ne "done"} {
+    error "eco: $table ends before its last line"
+  }
+  set result [dict create mends {}]
+  foreach line [lrange $lines 0 end-1] {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+      worst {dict set result worst [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]}
+      mend {dict lappend result mends [lrange $fields 1 4]}
+      default {error "eco: $table has an unknown line: $line"}
+    }
+  }
+  foreach corner {SS FF} {
+    foreach side {pad port B0 B1 B2 B3 C0 C1 C2 C3} {
+      if {![dict exists $result worst $corner $side]} {
+        error "eco: $table has no worst slack of side $side at $corner"
+      }
+    }
+  }
+  return $result
+}
+
+# Slack of a side, with no endpoint inside the window read as the window
+proc shift_slack {result corner side} {
+  global eco_shift_window
+  set slack [dict get $result worst $corner $side]
+  return [expr {$slack eq "Inf" ? double($eco_shift_window) : $slack}]
+}
+
+# A chain buffer's delay at SS and the FF corner's share of it, as the
+# balancing stage measured them on its last round
+proc shift_buffer_delay {} {
+  global top_dir
+  set report $top_dir/reports/4_shift_balance.rpt
+  set found {}
+  foreach line [read_lines $report] {
+    if {[regexp {^round \d+: ([0-9.]+) ps a buffer at SS, FF at ([0-9.]+) of SS$} $line -> delay share]} {
+      set found [list $delay $share]
+    }
+  }
+  if {![llength $found]} {
+    error "eco: $report gives no buffer delay"
+  }
+  return $found
+}
+
+# The move of each partition, in ps at SS (later is positive), that makes
+# the worst of its PHY inputs and PHY code outputs at both corners best,
+# and the buffer counts that put it in: the earliest move ahead of the
+# scan-clock NAND, which moves every partition, the rest at the pins
+proc plan_shift_moves {result delay share} {
+  global eco_shift_least eco_shift_max_buffers
+  set moves {}
+  set lines {}
+  foreach n {0 1 2 3} {
+    set b_slow [shift_slack $result SS B$n]
+    set c_slow [shift_slack $result SS C$n]
+    set b_fast [shift_slack $result FF B$n]
+    set c_fast [shift_slack $result FF C$n]
+    set best_move 0.0
+    set best_worst -1e9
+    for {set move -400} {$move <= 400} {incr move} {
+      set worst [expr {min($b_slow - $move, $c_slow + $move, $b_fast - $share * $move, $c_fast + $share * $move)}]
+      if {$worst > $best_worst} {
+        set best_worst $worst
+        set best_move [expr {double($move)}]
+      }
+    }
+    # No move where both sides already pass
+    if {min($b_slow, $c_slow, $b_fast, $c_fast) >= $eco_shift_least} {
+      set best_move 0.0
+    }
+    dict set moves $n $best_move
+    lappend lines [format "u_ch%d: PHY inputs %.1f ps (SS) %.1f ps (FF), PHY code %.1f ps (SS) %.1f ps (FF): move %+.1f ps at SS for %.1f ps" \
+      $n $b_slow $b_fast $c_slow $c_fast $best_move $best_worst]
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $moves]]
+  set top_count [expr {$earliest < -$eco_shift_least ? int(ceil(-$earliest / $delay)) : 0}]
+  set top_count [expr {min($top_count, $eco_shift_max_buffers)}]
+  set counts [list $top_count]
+  foreach n {0 1 2 3} {
+    set pin_move [expr {[dict get $moves $n] + $top_count * $delay}]
+    set count [expr {$pin_move > $eco_shift_least ? int(round($pin_move / $delay)) : 0}]
+    lappend counts [expr {min($count, $eco_shift_max_buffers)}]
+  }
+  lappend lines [format "buffers ahead of the scan-clock NAND %d, at the pins %s (%.1f ps a buffer at SS, FF at %.2f)" \
+    $top_count [join [lrange $counts 1 4] " "] $delay $share]
+  return [list $counts $lines]
+}
+
+# Setup check of the shift plan in each functional mode: the endpoints
+# whose shift cells are dropped
+proc check_shift_plan {odb spef} {
+  global eco_dir eco_modes
+  set dropped {}
+  foreach mode $eco_modes {
+    set table $eco_dir/check_$mode.tsv
+    run_session_or_stop check_$mode [list TOP_ECO_CHECK=$mode TOP_ECO_DB=$odb TOP_ECO_SPEF=$spef \
+      TOP_ECO_OUT=$table TOP_ECO_PLAN=$eco_dir/plan.txt TOP_ECO_SHIFT_PLAN=$eco_dir/shift_plan.txt]
+    set lines [read_lines $table]
+    if {[lindex $lines end] ne "done"} {
+      error "eco: $table ends before its last line"
+    }
+    foreach line [lrange $lines 0 end-1] {
+      lassign [split $line \t] tag name slack
+      if {$tag ne "drop" || ![string is double -strict $slack]} {
+        error "eco: $table has an unknown line: $line"
+      }
+      dict set dropped $name [list $mode $slack]
+    }
+  }
+  return $dropped
+}
+
+proc shift_summary {title result} {
+  set lines [list $title]
+  foreach corner {SS FF} {
+    set row [format "  %-3s pad %8s  ports %8s" $corner [dict get $result worst $corner pad] \
+      [dict get $result worst $corner port]]
+    foreach n {0 1 2 3} {
+      append row [format "  u_ch%d in %8s code %8s" $n [dict get $result worst $corner B$n] \
+        [dict get $result worst $corner C$n]]
+    }
+    lappend lines $row
+  }
+  return $lines
+}
+
 # Slacks before and after, endpoints under the margin and the new cells
 proc write_report {before after added lines} {
   global top_dir eco_modes eco_hold_margin eco_delay_cell eco_slew_margin eco_port_clock eco_port_reach
@@ -757,8 +1117,39 @@ set scan_before [time_scan_inputs before $vt_db $eco_dir/before.spef 1]
 set plan [read_lines $eco_dir/plan.txt]
 set slew_before [lindex [dict get $before $eco_slew_mode margin] 0]
 
+# Scan shift hold: the scan-clock moves that the partitions' PHY inputs and
+# code outputs ask for, then delay cells on the other endpoints with the
+# moves in place, each checked for setup in the functional modes
+lassign [shift_buffer_delay] shift_delay shift_share
+set shift_before [shift_session before_shift $vt_db $eco_dir/before.spef {0 0 0 0 0} 0]
+lassign [plan_shift_moves $shift_before $shift_delay $shift_share] shift_counts shift_move_lines
+close [open $eco_dir/shift_plan.txt w]
+set shift_planned [shift_session before_shift_mend $vt_db $eco_dir/before.spef $shift_counts 1]
+set shift_dropped [check_shift_plan $vt_db $eco_dir/before.spef]
+set shift_plan {}
+foreach name [read_lines $eco_dir/shift_plan.txt] {
+  if {![dict exists $shift_dropped $name]} {
+    lappend shift_plan $name
+  }
+}
+set shift_lines [list "" "scan shift, shift views, both corners in one session: worst hold slack by side, in ps" \
+  {*}[shift_summary "before" $shift_before] {*}$shift_move_lines]
+set unmended 0
+foreach mend [dict get $shift_planned mends] {
+  lassign $mend name cells slack after
+  if {$after < $eco_shift_margin} {
+    incr unmended
+  }
+}
+lappend shift_lines [format "delay cells: %d on %d endpoints, %d of them left under %g ps with the planned cells, %d endpoints dropped for functional setup" \
+  [llength $shift_plan] [llength [dict get $shift_planned mends]] $unmended $eco_shift_margin [dict size $shift_dropped]]
+dict for {name drop} $shift_dropped {
+  lappend shift_lines [format "  dropped %s: setup %.2f ps in %s" $name [lindex $drop 1] [lindex $drop 0]]
+}
+set shift_moved [expr {[tcl::mathop::+ {*}$shift_counts] > 0}]
+
 # Copy the database through when there is nothing to mend
-if {![llength $plan] && !$slew_before} {
+if {![llength $plan] && !$slew_before && ![llength $shift_plan] && !$shift_moved} {
   foreach mode $eco_modes {
     foreach corner {SS FF} {
       set hold [lindex [dict get $before $mode worst hold $corner] 0]
@@ -771,7 +1162,7 @@ if {![llength $plan] && !$slew_before} {
   if {[file exists $top_dir/reports/5_route_drc.rpt]} {
     file copy -force $top_dir/reports/5_route_drc.rpt $top_dir/reports/5_eco_drc.rpt
   }
-  write_report $before $before {} [concat $vt_lines {"" "nothing else to mend: 5_eco.odb is the database after the SLVT twins"}]
+  write_report $before $before {} [concat $vt_lines $shift_lines {"" "nothing else to mend: 5_eco.odb is the database after the SLVT twins"}]
   puts "eco: nothing to mend, 5_route.odb copied to 5_eco.odb unchanged"
   exit
 }
@@ -855,6 +1246,12 @@ file delete $eco_dir/before.spef
 set added {}
 foreach name $plan {
   lappend added [$block findInst [get_full_name [add_delay_cell $name]]] $name
+}
+foreach name $shift_plan {
+  lappend added [$block findInst [get_full_name [add_delay_cell $name]]] "$name (scan shift)"
+}
+foreach inst [shift_moves [lindex $shift_counts 0] [lrange $shift_counts 1 4]] {
+  lappend added $inst "the scan clock (move)"
 }
 
 # Cells that the slew repair added or resized
@@ -949,6 +1346,8 @@ if {![regexp {eco: antenna repair rounds after routing (\d+)} $log -> rounds] ||
 # Time every mode on the routed result
 set after [time_modes after $routed 0 1]
 set scan_after [time_scan_inputs after $routed $eco_dir/after.spef 0]
+set shift_after [shift_session after_shift $routed $eco_dir/after.spef {0 0 0 0 0} 0]
+lappend shift_lines {*}[shift_summary "after" $shift_after]
 file delete $eco_dir/after.spef
 
 # Stop on hold misses, and on setup that the ECO broke at the slow corner
@@ -985,7 +1384,7 @@ set routing "routing: $violations violations, $dropped nets rerouted, $rounds an
 foreach {cell reason} $repaired {
   lappend lines "  [$cell getName] [[$cell getMaster] getName], $reason"
 }
-write_report $before $after $added [concat $vt_lines $scan_lines [list "" $routing] $lines]
+write_report $before $after $added [concat $vt_lines $scan_lines $shift_lines [list "" $routing] $lines]
 if {[llength $failures]} {
   error "eco: the ECO leaves [join $failures {, }], see $top_dir/reports/5_eco.rpt"
 }
