@@ -68,15 +68,20 @@ set channel_pitch [snap [expr {$channel_width + $channel_gap}] $x_grid]
 if {$channel_pitch - $channel_width >= 12.0} { error "top: partitions would stand 12 um or more apart" }
 set die_width [snap [expr {$channel_x0 + 3 * $channel_pitch + $channel_width + $east_margin}] $x_grid]
 
-# Height from the area at 52% utilization, no lower than the stack of band,
-# partition, bank and the output logic above the banks
-set area_height [expr {($macro_area + $cell_area) / $utilization / $die_width}]
+# Height from the routed area at the target utilization, no lower than the
+# stack of band, partition, bank and the output logic above the banks.
+# Utilization counts against the core, inside the margins.
+set core_width [expr {$die_width - 2 * $margin}]
+set routed_area [expr {$macro_area + $cell_growth * $cell_area}]
+set area_height [expr {$routed_area / $utilization / $core_width + 2 * $margin}]
 set stack_height [expr {$margin + $band_height + $channel_height + $bank_channel + $bank_height + $north_strip + $margin}]
 set die_height [snap [expr {max($area_height, $stack_height)}] $y_grid]
 puts [format "top: macros %.0f um2, cells %.0f um2, height %.1f um from area and %.1f um from the stack" \
   $macro_area $cell_area $area_height $stack_height]
-puts [format "top: die %.3f x %.3f um, utilization %.1f%%" $die_width $die_height \
-  [expr {100 * ($macro_area + $cell_area) / ($die_width * $die_height)}]]
+set core_area [expr {$core_width * ($die_height - 2 * $margin)}]
+puts [format "top: die %.3f x %.3f um, utilization %.1f%% after synthesis, %.1f%% expected after routing" \
+  $die_width $die_height [expr {100 * ($macro_area + $cell_area) / $core_area}] \
+  [expr {100 * $routed_area / $core_area}]]
 
 # Die and rows
 initialize_floorplan -site asap7sc7p5t \

@@ -1,7 +1,14 @@
 # Top-level settings
 
-# Floorplan: the core is sized for this utilization, macros included
-set utilization 0.52
+# Floorplan: the core is sized for this utilization after routing, macros
+# included, with the synthesized cell area grown by cell_growth. Build r18
+# grew from 3,702 um2 of cells after synthesis to about 5,712 um2 routed
+# (scan flops, port buffers, clock trees, repair and hold buffers), a factor
+# of 1.54, and ended at 53.42% on a core sized for 52% of the synthesized
+# area. The target is half a point under the specification's 52%, for the
+# spread between builds (r16 54.1%, r18 53.4% on cores of one size).
+set utilization 0.515
+set cell_growth 1.54
 set core_margin 1.08
 set west_column 45.0
 set channel_gap 10.5
