@@ -768,11 +768,14 @@ Top
 ---
 
 The plan's estimate gave a top of about 615 um by 160 um at 52% utilization.
-With the partitions at their built size the top of build r11 is 804.82 by
-196.56 um (core 802.66 by 194.40 um), with 36,292 cells (about 22,000 after
-synthesis, against an estimate of 14,000) and 53.5% utilization counted with
-the SRAMs and partitions as placed area. The limit on its die area is
-171,500 um2. The four partitions stand
+With the partitions at their built size the top of build r11 was 804.82 by
+196.56 um, with 36,292 cells (about 22,000 after synthesis, against an
+estimate of 14,000) and 53.5% utilization counted with the SRAMs and
+partitions as placed area. Scan, port buffers, clock trees and repair grow
+the standard-cell area by about 1.54 from synthesis to the routed layout
+(build r18), so the core is sized for 51.5% of the macros plus that grown
+area. Build r20 is 804.82 by 207.36 um (166,887 um2, against the limit of
+171,500 um2) and ends at 51.22%. The four partitions stand
 in a row on the south edge above a band of about 6 um that holds the port
 buffers of the PHY ports. The routing channels between partitions are under
 12 um. Above each partition its two banks stand side by side with pins facing
