@@ -654,5 +654,7 @@ Build r18 (``runs/r18_top.rst``) is the first layout of the pipeline RTL.
   at worst (one under 0), ``ctl_req`` +54.2 ps and ``ctl_channel``
   +6.2 ps. After the ECO the flow's own report on the routed layout reads
   +5.6 ps of setup at SS over every endpoint, so the local capture was not
-  built; sign-off's reading of r18 is in its record. The Crossings and Resets sections of the specification were
-  corrected.
+  built. The sign-off run of r18 did not finish. On build r20 sign-off
+  reads setup -11.1 ps at SS on 2 endpoints, both on the core reset's tree,
+  and none on the request and read-data paths. The Crossings and Resets
+  sections of the specification were corrected.

@@ -225,5 +225,7 @@ Sign-off
 ``signoff run signoff/dqrx_top.toml -j 8 --record`` on this layout had
 passed lock, size, design, structure, equiv, bench, coverage, rtl, gatesim
 and placement when the machine it ran on was replaced, and did not finish.
-The slack, clocks and electrical verdicts of r18 therefore come from the
-rebuild of the same commits (see the runs table).
+r18 has no slack, clocks or electrical verdict from sign-off. Its flow was
+run again on the next machine with the scan shift ECO added and stopped in
+detailed routing, and the next sign-off verdict is build r20's
+(``r20_top.rst``).
