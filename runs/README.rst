@@ -211,3 +211,43 @@ report after global routing.
      - n/a
      - n/a
      - ``r17_top_grt_trial.rst``
+   * - r18
+     - top
+     - GDS; its sign-off run did not finish (the machine was replaced)
+     - +5.6 (flow's ECO report)
+     - n/a
+     - +4.0 (flow's ECO report)
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``r18_top.rst``
+   * - r19
+     - partition
+     - GDS, sign-off PASS
+     - +66.2
+     - 0
+     - +5.2
+     - 0
+     - 0 (sign-off drc)
+     - 8,832.8
+     - ``r19_channel_rebuild.rst``
+   * - r20
+     - top
+     - GDS, sign-off OPEN
+     - -11.1
+     - -11.8
+     - +5.0
+     - 0
+     - 0 (sign-off drc)
+     - 5,792.6
+     - ``r20_top.rst``
+   * - r21
+     - top
+     - global route (trial: core reset synchronizer in the middle box)
+     - -44.5
+     - n/a
+     - +2.7
+     - 0
+     - n/a
+     - n/a
+     - ``r20_top.rst``

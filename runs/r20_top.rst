@@ -128,6 +128,33 @@ Results
 The PHY code outputs of ``u_ch2`` end at -5.0 ps at SS after the move,
 which the plan put at +7.9 ps on the parasitics before routing.
 
+Sign-off
+========
+
+``signoff run signoff/dqrx_top.toml -j 8 --record`` on the final layout
+ends **SIGNOFF OPEN**, 25 checks passed, with ``slack``, ``clocks``,
+``electrical`` and the ``tool:`` row of ``sdc`` open (``signoff.csv``, the
+``dqrx_top`` rows)::
+
+  fail setup/high_rate/SS: -0.011056 ns (at least 0), u_rst_core.sync$_DFF_PN0_/QN to u_rr2.drop_count[1]$_SDFFE_PP0P_/D; 2 of 18345 endpoints miss
+  fail hold/scan_shift/SS_shift: -0.11428 ns (at least 0), u_ch2/atom_data[234] to u_rr2.g_bank[1].data[234]$_DFF_P_/D; 3381 of 18336 endpoints miss
+  fail hold/scan_shift/FF_shift: -0.076847 ns (at least 0), rr_ready1 to u_rr1.rr_data[73]$_DFFE_PP_/D; 3420 of 18336 endpoints miss
+  fail port_skew/high_rate/FF/CORE_CLK: 0.047234 ns (at most 0.041665), u_regs.wdata_q[17]$_SDFF_PN0_/CLK at 0.3892, mean 0.342; 17 of 1149 port registers over
+  fail slew/high_rate/SS: 5 pins over; worst wire11894/A 0.3827 ns (at most 0.32), place9769/A 0.3747 ns (at most 0.32)
+
+Hold in the functional modes passes at every corner (+5.0 ps at FF), and
+so do DRC, LVS, IR drop (1.09% on VDD, 1.06% on VSS), routing and the
+die-area goal. The scan_shift hold at SS_shift is worse than r16's
+(-93.5 ps on 1,613 endpoints): the ECO's move made every top register
+later against the partitions, and the atom paths into the banks that it
+thereby broke at SS were read by the ECO's two-corner session at -96.1 ps
+after routing but were not padded before it. The ECO's shift sessions read
+8 to 18 ps better than sign-off, which loads one corner at a time.
+
+Flat timing (``scripts/flat_timing.sh``, r20 with r19): setup -26.5 ps at
+SS in high_rate (3 endpoints), hold +6.1 ps at FF, core clock 645.6 ps and
+153.1 ps at SS, scan_shift hold -240.4 ps at SS.
+
 Own checks on the final layout
 ==============================
 

@@ -18,20 +18,20 @@ dqrx_channel,synth_cells,59952
 dqrx_channel,timed_endpoints,52873
 dqrx_channel,wire_length_um,317682
 dqrx_top,bench_atoms_per_32_wclk,32.99
-dqrx_top,bench_idle_end_ns,5169.1
-dqrx_top,bench_idle_start_ns,4502.5
-dqrx_top,bench_workload_end_ns,3996.5
-dqrx_top,bench_workload_start_ns,1329.7
-dqrx_top,cell_area_um2,5908.76
-dqrx_top,core_area_um2,156036
-dqrx_top,die_area_um2,158195
+dqrx_top,bench_idle_end_ns,5280
+dqrx_top,bench_idle_start_ns,4613.4
+dqrx_top,bench_workload_end_ns,4054
+dqrx_top,bench_workload_start_ns,1387.2
+dqrx_top,cell_area_um2,5792.58
+dqrx_top,core_area_um2,164705
+dqrx_top,die_area_um2,166887
 dqrx_top,excepted_endpoints,44
 dqrx_top,exceptions,9
-dqrx_top,hold_slack_ns,-0.093541
+dqrx_top,hold_slack_ns,-0.114279
 dqrx_top,max_delays_ns,0.8
 dqrx_top,period_ns,0.9166
-dqrx_top,power_mw,168.215
-dqrx_top,setup_slack_ns,-0.025047
-dqrx_top,synth_cells,25693
-dqrx_top,timed_endpoints,60841
-dqrx_top,wire_length_um,767085
+dqrx_top,power_mw,165.719
+dqrx_top,setup_slack_ns,-0.011056
+dqrx_top,synth_cells,25996
+dqrx_top,timed_endpoints,61681
+dqrx_top,wire_length_um,720100

@@ -37,139 +37,116 @@ reason from a report, a review or a failing test. Changes since the freeze:
 ## Status
 
 The design is not signed off. Both levels are routed and streamed to GDS by
-`make`. The partition's latest build (r14, `runs/r14_channel_signoff.rst`)
-has its core clock on the north edge, its scan chains restitched by clock
-leaf and its word-clock tree built to a budget, and its whole
+`make`. The partition's latest build (r19, `runs/r19_channel_rebuild.rst`)
+is r14's flow rebuilt on this commit's machine, and its whole
 `signoff run --record` gives SIGNOFF PASS (27 checks). It meets the
 word-clock, utilization, hold-buffer and timing targets and misses the
-rate-mux pulse in STA by 1.5 ps. The top's figures below are those of build
-r16 (`runs/r16_top.rst`), whose whole `signoff run --record` ran on its
-final layout in all three modes and ends SIGNOFF OPEN (25 checks passed;
-`slack`, `clocks`, `electrical` and the `tool:` row of `sdc` open). Every
-item found failing stands in `signoff/pending` with its figure.
+rate-mux pulse in STA by 1.6 ps. The top's latest build (r20,
+`runs/r20_top.rst`) is built by the flow at the head of this tree on the
+RTL at the head, with the r19 partition's views. Its whole `signoff run
+--record` ends SIGNOFF OPEN: 25 checks passed, and `slack`, `clocks`,
+`electrical` and the `tool:` row of `sdc` open. Every item found failing stands
+in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, lowest channel | at least 32.9 atoms per 32 word-clock cycles | 33.001 | testbench `+test=workload` |
 | Adaptation loop, sample to code | at most 7 edges | 5 edges | testbench `+test=adapt_model` |
 | Rate switch, freeze to restored update | at most 64 new word-clock cycles | 21.0 (RTL of commit f3a2d6f) | testbench `+test=rate_switch` |
-| Coverage of the RTL from the testbench | 90% of lines and branches | 97.977% and 97.619% (RTL of commit f3a2d6f) | sign-off `coverage` |
-| Partition cells | 52,000 ceiling | 59,952 after synthesis, 62,600 routed (r14) | `runs/r01_sizing.rst`, `runs/r14_channel_signoff.rst` |
-| Partition utilization | at most 58% | 56.3% (r14) | `scripts/layout_metrics.tcl` |
-| Partition setup and hold WNS | at least 0 | +63.1 ps (SS), +5.2 ps (FF) (r14) | sign-off `slack` |
-| Partition hold buffers | about 5,000 | 3,634 (r14; r10: 13,072) | `scripts/hold_buffer_table.tcl` |
-| Partition clock-pin slew, TT | at most 60 ps | passes (r14) | sign-off `clocks` |
-| Partition IR drop | at most 1% | 0.36% (r14) | sign-off `ir` |
-| Word-clock insertion and skew in the partition, SS | under 420 ps and 80 ps | 396.0 ps and 47.0 ps (r14) | `scripts/clock_tree_report.tcl` |
-| Core-clock insertion and skew in the partition, from its pin, SS | 330 ps and 50 ps (its share) | 296.5 ps and 32.5 ps (r14) | `scripts/clock_tree_report.tcl` |
-| Rate-mux low phase, SS and FF | at least 458 ps | 456.46 ps and 456.53 ps behind the test mux (r14, STA on extracted parasitics; r13: 458.11 and 458.26 ps) | `scripts/rate_mux_pulse.tcl` |
-| Rate-switch netlist simulation, 50 switches, SS and FF | phases at the rate-mux output at least 458 ps, resume within 64 cycles | 458.06 ps and 458.23 ps, 19.0 and 20.0 cycles (partition r14 in u_ch0, top r11; 456.69 and 456.43 ps behind the test mux, not judged) | `scripts/rate_switch_sim.sh` |
-| Idle cell power against full load, TT | at most 15% | 9.06% (top r11, partition r14); clock trees, ICGs and muxes 6.07% against their 5% | `scripts/idle_power.sh`, `runs/r14_idle_power.rst` |
-| Top utilization | at most 52% | 54.1% (r16) | `scripts/layout_metrics.tcl` |
-| Top setup WNS, SS, functional modes | at least 0 | -25.0 ps (92 endpoints, r16; r11: -90.4 ps); TT passes | sign-off `slack` |
-| Top hold WNS, functional modes | at least 0 | -9.0 ps at FF (8 endpoints, r16); SS passes | sign-off `slack` |
-| Top scan_shift | at least 0 | setup passes, hold -93.5 ps (SS_shift, 1,613 endpoints, r16; r11: setup -3.77 ns, hold -463.2 ps) | sign-off `slack` |
-| Top hold buffers | about 2,000 | 7,305 with the ECO's delay cells (r16) | `scripts/hold_buffer_table.tcl` |
-| Top signal slew, SS | at most 320 ps | 405.7 ps (7 pins, r16) | sign-off `electrical` |
-| Top CORE_CLK port-register skew | at most 41.7 ps | 50.2 ps at SS, 69.6 ps at FF (r16) | sign-off `clocks` |
-| Top IR drop | at most 2% | 1.19% (VDD), 1.16% (VSS) (r11; r16 passes sign-off `ir`) | sign-off `ir` |
-| Top DRC and LVS | no violation | pass (r16) | sign-off `drc`, `lvs` |
-| Word-clock insertion and skew through the hierarchy, SS | under 420 ps and 80 ps | 399.5 ps and 47.0 ps (r16 with r14) | `scripts/flat_timing.sh` |
-| Core-clock insertion and skew through the hierarchy, SS | under 600 ps and 100 ps | 697.3 ps and 189.0 ps (r16 with r14; r11: 708.7 and 124.0 ps) | `scripts/flat_timing.sh` |
-| SLVT share | at most 25% | 0.31% (partition, r14), 10.4% (top, r16) | `scripts/layout_metrics.tcl` |
-| Scan chains shifted on the final netlists | every chain | 8 of 8 (partition, r14), 36 of 36 (top, r16) | `scripts/scan_shift_sim.sh` |
-| SRAM clock pins behind a clock gate | all 10 | 10 (r16) | `scripts/sram_clock_gates.tcl` |
+| Coverage of the RTL from the testbench | 90% of lines and branches | 97.977% and 97.619% (RTL of commit f3a2d6f); passes on the RTL at the head (r20's sign-off run) | sign-off `coverage` |
+| Partition cells | 52,000 ceiling | 59,952 after synthesis, 62,599 routed (r19) | `runs/r01_sizing.rst`, `runs/r19_channel_rebuild.rst` |
+| Partition utilization | at most 58% | 56.31% (r19) | `scripts/layout_metrics.tcl` |
+| Partition setup and hold WNS | at least 0 | +66.2 ps (SS), +5.2 ps (FF) (r19) | sign-off `slack` |
+| Partition hold buffers | about 5,000 | 3,633 (r19; r10: 13,072) | `scripts/hold_buffer_table.tcl` |
+| Partition clock-pin slew, TT | at most 60 ps | passes (r19) | sign-off `clocks` |
+| Partition IR drop | at most 1% | passes (r19; r14: 0.36%) | sign-off `ir` |
+| Word-clock insertion and skew in the partition, SS | under 420 ps and 80 ps | 397.9 ps and 47.9 ps (r19) | `scripts/clock_tree_report.tcl` |
+| Core-clock insertion and skew in the partition, from its pin, SS | 330 ps and 50 ps (its share) | 295.2 ps and 30.7 ps (r19) | `scripts/clock_tree_report.tcl` |
+| Rate-mux low phase, SS and FF | at least 458 ps | 456.43 ps and 456.47 ps behind the test mux (r19, STA on extracted parasitics; r13: 458.11 and 458.26 ps) | `scripts/rate_mux_pulse.tcl` |
+| Rate-switch netlist simulation, 50 switches, SS and FF | phases at the rate-mux output at least 458 ps, resume within 64 cycles | 458.06 ps and 458.23 ps, 19.0 and 20.0 cycles (partition r14 in u_ch0, top r11; 456.69 and 456.43 ps behind the test mux, not judged); not run on r19 and r20 | `scripts/rate_switch_sim.sh` |
+| Idle cell power against full load, TT | at most 15% | 9.06% (top r11, partition r14); clock trees, ICGs and muxes 6.07% against their 5%; not run on r19 and r20 | `scripts/idle_power.sh`, `runs/r14_idle_power.rst` |
+| Top utilization | at most 52% | 51.22% (r20; r18: 53.42%) | `scripts/layout_metrics.tcl` |
+| Top die area | at most 171,500 um2 | 166,887 um2 (r20) | sign-off `goals` |
+| Top setup WNS, SS, functional modes | at least 0 | -11.1 ps (2 endpoints, r20), TT and FF pass | sign-off `slack` |
+| Top hold WNS, functional modes | at least 0 | passes at every corner, +5.0 ps at FF (r20; r16: -9.0 ps) | sign-off `slack` |
+| Top scan_shift | at least 0 | setup passes, hold -114.3 ps at SS_shift (3,381 endpoints), -90.1 ps at TT_shift, -76.8 ps at FF_shift (r20; r16: -93.5 ps at SS_shift on 1,613) | sign-off `slack` |
+| Top hold buffers | about 2,000 | 7,590 with the ECO's delay cells (r20; r18: 5,876) | `scripts/hold_buffer_table.tcl` |
+| Top signal slew | at most 320 ps | 382.7 ps at SS (5 pins in every mode and corner, r20; r16: 405.7 ps, 7 pins) | sign-off `electrical` |
+| Top CORE_CLK port-register skew | at most 41.7 ps | 47.2 ps at FF (17 of 1,149), SS passes (r20; r16: 50.2 ps at SS, 69.6 ps at FF) | sign-off `clocks` |
+| Top IR drop | at most 2% | 1.09% (VDD), 1.06% (VSS) (r20) | sign-off `ir` |
+| Top DRC and LVS | no violation | pass (r20) | sign-off `drc`, `lvs` |
+| Word-clock insertion and skew through the hierarchy, SS | under 420 ps and 80 ps | 401.4 ps and 47.9 ps (r20 with r19) | `scripts/flat_timing.sh` |
+| Core-clock insertion and skew through the hierarchy, SS | under 600 ps and 100 ps | 645.6 ps and 153.1 ps (r20 with r19; r16: 697.3 and 189.0 ps); 420.3 ps and 87.7 ps at FF | `scripts/flat_timing.sh` |
+| Flat setup and hold, functional modes | at least 0 | setup -26.5 ps at SS (3 endpoints, high_rate), hold +6.1 ps at FF (r20 with r19; r16: -120.2 ps and -20.3 ps) | `scripts/flat_timing.sh` |
+| SLVT share | at most 25% | 0.31% (partition, r19), 9.57% (top, r20) | `scripts/layout_metrics.tcl` |
+| Scan chains shifted on the final netlists | every chain | 8 of 8 (partition, r19), 36 of 36 (top, r20) | `scripts/scan_shift_sim.sh` |
+| SRAM clock pins behind a clock gate | all 10 | 10 (r20) | `scripts/sram_clock_gates.tcl` |
 
-The partition's figures marked r14 come from the flow of commit 3e24296 on
-the RTL of commit 924a25b, with its scan shift views from the same run. The
-top's figures marked r16 come from the flow of commit daf1a5b on the RTL of
-commit f3a2d6f, with the r14 partition's views, timed by the sign-off
-configuration of the commit that records them. Figures without a build name
-are unchanged from earlier builds, as their rows say.
+Build r19 is the partition flow of commit 3e24296 on the RTL of commit
+924a25b, unchanged since, rebuilt at the commit that records it. Build r20
+is the top flow and RTL of the commit that records it, and every r20 figure
+is timed by that commit's sign-off configuration. The rate-switch
+simulation and the idle-power ratio were not run again on r19 and r20.
 
-Build r16 did not pass its own ECO stage. The stage stops when it leaves a
-partition scan input under 0 ps of setup at SS, and r16's slew repair and
-rerouting took `u_ch2/scan_in[0]` from +28.3 ps to -11.3 ps. Its routed
-database was carried on to the final stage by hand (`eco/routed.odb` copied
-to `5_eco.odb`), so `make` at that commit stops at the ECO stage. Sign-off
-does not time that pin (the `tool:` row on the partitions' scan budgets),
-and the path was not read further. Build r15's detailed
-routing converged slowly because the middle box's cells stood in one 20 by
-20 um spot; r16 spreads the boxes and routed to no violation
-(`runs/r16_top.rst`).
-
-The top's RTL at the head of this tree adds one more register stage to the
-partition request and the read data across the die (the last row under RTL
-freeze), and the placement boxes that stage in the middle. It has not been
-taken past global route: trial r17 of it read -129.6 ps of setup at SS after
-the global-route repair, led by `u_seq.busy` into the request fields, which
-now stand in the west column but launch from a register that the core-clock
-tree clocks about 140 ps late (`runs/r17_top_grt_trial.rst`). The review of
-the request pipeline (`doc/design_review.rst`) found no functional fault and
-asks for boxes for the west-side registers, a look at the acknowledge path
-into `u_regs.ctl_req`, and a testbench sweep of the word-clock reset across
-a whole partition access.
-
-The top's whole run on r16 (``signoff run signoff/dqrx_top.toml -j 8
---record``, which wrote `runs/signoff.csv`) passed lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, grid, routing, power, ir, drc, lvs, corners, parasitics, macros,
-constrained, exceptions, levels and goals, and left open `slack`, `clocks`,
-`electrical` and `sdc` (the `tool:` row).
+Against r18, r20 sizes the top's core from the cell area expected after
+routing, which met utilization (51.22%), and its ECO stage times scan shift
+on the routed layout with the shift views. Routing read -30.4 ps of setup
+at SS on the core reset's tree across the die, which the ECO's slew repair
+took to -11.1 ps. The ECO's scan shift step mended the partitions' PHY
+inputs at FF by moving the scan clocks. Sign-off reads the worst scan_shift
+hold on the atom paths into the read-return banks (-114.3 ps at SS_shift),
+which the step's own reading after routing put at -96.1 ps and had not
+padded. Its sessions load both corners where sign-off loads one, and the
+cause of the difference was not read further. The input ports into top
+registers cannot be padded without breaking their functional setup (see
+`runs/r20_top.rst`).
 
 Closed: the specification, the reference model, the RTL at full size, the
 testbench with its 12 runs and the mutant bar at both levels, coverage (lines
 and branches, in CI), TAPS set from the first cell count, the four-state
-simulation, routing and GDS at both levels with no violation left by the
-router, the scan shift simulation of every chain at both levels, ECO stages
-at both levels; the partition's whole sign-off (r14, SIGNOFF PASS) with its
-word-clock insertion and skew, utilization and hold-buffer budget; at the
-top (r11) hold in the functional modes at every corner, DRC, LVS, routing,
-grid, IR, crossings, power, macro, constraint, exception and netlist checks;
-the 50-switch rate-switch simulation of the final netlists with SDF delays
-(`make rate-switch-sim`), the idle-power ratio (`make idle-power`), the
-hand-off views of both levels (`make views`), the PHY view with its timing
-check (`phy/`, `make phy-timing`), the integration guide
-(`doc/integration.rst`) and the interface at every port and register.
+simulation, the handshake checks bound into the register port
+(`make bench-checks`, in CI), routing and GDS at both levels with no
+violation left by the router, the scan shift simulation of every chain at
+both levels, ECO stages at both levels; the partition's whole sign-off
+(r19, SIGNOFF PASS) with its word-clock insertion and skew, utilization and
+hold-buffer budget; at the top (r20) hold in the functional modes at every
+corner, utilization, DRC, LVS, the word clocks through the hierarchy, and
+the checks that its sign-off run passed; the 50-switch rate-switch
+simulation of the final netlists with SDF delays (`make rate-switch-sim`,
+on r14 and r11), the idle-power ratio (`make idle-power`), the hand-off
+views of both levels (`make views`), the PHY view with its timing check
+(`phy/`, `make phy-timing`), the integration guide (`doc/integration.rst`)
+and the interface at every port and register.
 
 Open:
 
-- Partition r14: the rate-mux low phase in STA (456.46 ps at SS behind the
-  test mux against 458 ps). Three attempts are spent; the third, trim loads
-  chosen on the extracted layout, reached 457.70 ps on a trial
+- Partition: the rate-mux low phase in STA (456.43 ps at SS behind the
+  test mux against 458 ps, r19). Three attempts are spent; the third, trim
+  loads chosen on the extracted layout, reached 457.70 ps on a trial
   (`runs/r14_pulse_trim_trial.rst`), limited by the test-mux NAND taking
   the clock on its B pin. The 50-switch netlist simulation on r14 passes at
   the rate-mux output.
-- Top r16: setup -25.0 ps at SS (92 endpoints) and hold -9.0 ps at FF
-  (8 endpoints) in the functional modes, scan_shift hold -93.5 ps at
-  SS_shift, 7 pins over the slew limit (worst 405.7 ps), CORE_CLK
-  port-register skew (`clocks`), 7,305 hold buffers against about 2,000 and
-  utilization 54.1% against 52%. Its own ECO stage stopped on a partition
-  scan input (above).
-- Core-clock insertion and skew through the hierarchy (r16: 697.3 ps and
-  189.0 ps at SS against 600 ps and 100 ps). The partition's share meets
-  its budget (296.5 ps from its pin on r14). The top's tree builder leaves
-  its registers spread from 389 to 603 ps at SS before balancing, the
-  latest behind the hold gates of `u_rr3`, and the balancing stage raises
-  every leaf to the latest with chains of buffers below the common part of
-  the tree. Those chains are not common to launch and capture, so each
-  path between two leaves also pays the 5% on-chip variation on them. That
-  they cause most of the hold buffers is reasoned, not measured.
+- Top r20: setup -11.1 ps at SS on the core reset's tree from the
+  synchronizer in the west column to `u_rr2.drop_count` (trial r21 puts the
+  synchronizer in the middle box), scan_shift hold (above), 5 pins over the
+  slew limit, the CORE_CLK port-register skew at FF (`clocks`) and
+  7,590 hold buffers against about 2,000.
+- Core-clock insertion and skew through the hierarchy (r20: 645.6 ps and
+  153.1 ps at SS against 600 ps and 100 ps). The partition's share meets
+  its budget (295.2 ps from its pin on r19). The top's balancing stage
+  raises every leaf to the latest with chains of buffers below the common
+  part of the tree, and those chains are not common to launch and capture.
 - Sign-off cannot judge the PHY and partition scan budgets at the top, which
   count from registers inside the partitions (a `tool:` row in
-  `signoff/pending`); flat timing stands in.
-- The partition is above its 52,000-cell ceiling (62,600 routed cells on
-  r14), and the top over its utilization limit (r16: 54.1%).
+  `signoff/pending`); flat timing stands in. Flat setup is -26.5 ps at SS on
+  r20, flat scan_shift hold -240.4 ps at SS.
+- The partition is above its 52,000-cell ceiling (62,599 routed cells on
+  r19).
 - Idle power: 9.06% of full load against 15% (top r11 with partition r14,
   `runs/r14_idle_power.rst`), but the clock trees, ICGs and muxes take
   6.07% against their budget of 5%. The workload window has no SRAM access.
-- The top at the head of this tree (the request and read-data pipeline) has
-  reached global route only (trial r17). The testbench resets a word clock
-  in only the first 8 cycles of a partition write, not across the whole
-  access (review of the request pipeline, finding 4).
-- The handshake checks written in the review of the acknowledge stage are
-  not in the design: the sign-off bench may not reach inside the design, and
-  they are not yet written as RTL assertions.
+- Seven sign-off mutants survive, three at the top and four in the
+  partition; `tb/README` gives what was found for each.
 - A core reset alone returns every channel to the high rate and clears the
   state store, so every channel is reloaded with codes of 64 (the
   specification states this behaviour).
@@ -206,7 +183,9 @@ make -j 3 --output-sync=target ci
 
 This runs the model's self-checks, the five-tap model comparison
 (`scripts/run_taps5.sh`), `signoff run --only lock,design,bench,mutants` at
-both levels, sign-off's coverage check on the testbench, the four-state
+both levels, the testbench with the handshake checks bound into the
+register port (`make bench-checks`), sign-off's coverage check on the
+testbench, the four-state
 simulation, the partition's synthesis and placement with the floorplan and
 scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` on the
 placed partition and on the synthesized top.
