@@ -145,10 +145,12 @@ ends **SIGNOFF OPEN**, 25 checks passed, with ``slack``, ``clocks``,
 Hold in the functional modes passes at every corner (+5.0 ps at FF), and
 so do DRC, LVS, IR drop (1.09% on VDD, 1.06% on VSS), routing and the
 die-area goal. The scan_shift hold at SS_shift is worse than r16's
-(-93.5 ps on 1,613 endpoints): the ECO's move made every top register
-later against the partitions, and the atom paths into the banks that it
-thereby broke at SS were read by the ECO's two-corner session at -96.1 ps
-after routing but were not padded before it. The ECO's shift sessions read
+(-93.5 ps on 1,613 endpoints). The ECO's move made every top register
+about 75 ps later at SS against the partitions, which works against the
+atom paths into the banks. The ECO's own reading after routing put the
+worst of its padded endpoints at -96.1 ps at SS, and those atom paths had
+not been padded; why its reading before routing did not list them was not
+read further. The ECO's shift sessions read
 8 to 18 ps better than sign-off, which loads one corner at a time.
 
 Flat timing (``scripts/flat_timing.sh``, r20 with r19): setup -26.5 ps at
