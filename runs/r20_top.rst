@@ -148,7 +148,7 @@ die-area goal. The scan_shift hold at SS_shift is worse than r16's
 (-93.5 ps on 1,613 endpoints). The ECO's move made every top register
 about 75 ps later at SS against the partitions, which works against the
 atom paths into the banks. The ECO's own reading after routing put the
-worst of its padded endpoints at -96.1 ps at SS, and those atom paths had
+worst endpoint of the class that it pads at -96.1 ps at SS, and those atom paths had
 not been padded; why its reading before routing did not list them was not
 read further. The ECO's shift sessions read
 8 to 18 ps better than sign-off, which loads one corner at a time.
