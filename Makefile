@@ -45,8 +45,22 @@ early-channel: place-channel
 early-top: synth-top
 	signoff run signoff/dqrx_top.toml --early $(BUILD)/dqrx_top/1_synth.v --out $(BUILD)/ci/top_early
 
+# Premise of the scan_shift hold exception on the scan flops' D pins: every
+# scan flop takes SE from scan_en through buffers alone. The check runs on
+# the final top netlist, and on two cases, one of which it must fail.
+SCAN_ENABLE_LIBS = $(wildcard $(TOP_KIT)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) $(TOP_SRAM_LIBS)
+.PHONY: test-scan-enable scan-enable-top
+test-scan-enable:
+	scripts/scan_enable_check.py --netlist tests/cases/scan_enable_good.v $(SCAN_ENABLE_LIBS)
+	@if scripts/scan_enable_check.py --netlist tests/cases/scan_enable_inverted.v $(SCAN_ENABLE_LIBS); then \
+	  echo "test-scan-enable: the check passed a scan flop behind an inverter"; exit 1; \
+	else echo "test-scan-enable: the check failed the inverted case, as it must"; fi
+
+scan-enable-top: final-top abstract-channel
+	scripts/scan_enable_check.py --netlist $(TOP_DIR)/6_final.v $(SCAN_ENABLE_LIBS) $(CHANNEL_DIR)/dqrx_channel_SS.lib
+
 # Everything that CI runs
-ci: test-model test-taps5 bench-top bench-checks bench-channel coverage four-state early-channel \
+ci: test-model test-taps5 test-scan-enable bench-top bench-checks bench-channel coverage four-state early-channel \
   check-floorplan-channel early-top
 
 # Hand-off views of both levels and the PHY, then the check for every required file
@@ -112,4 +126,4 @@ signoff-channel: gds-channel abstract-channel
 signoff-top: gds-top signoff-channel shift-views-channel
 	signoff run signoff/dqrx_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: four-state scan-sim-channel own-checks-channel scan-sim-top own-checks-top signoff-channel signoff-top
+signoff: four-state scan-sim-channel own-checks-channel scan-sim-top scan-enable-top own-checks-top signoff-channel signoff-top

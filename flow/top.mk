@@ -8,6 +8,9 @@ TOP_MODULES := dqrx_icg dqrx_sync2 dqrx_rst_sync dqrx_clk_nand2 dqrx_bank_ram \
 TOP_RTL ?= rtl/dqrx_pkg.sv $(patsubst %,rtl/%.sv,$(TOP_MODULES))
 TOP_SDC_DIR ?= constraints/dqrx_top
 TOP_SDC := $(wildcard $(TOP_SDC_DIR)/*.sdc $(TOP_SDC_DIR)/*.tcl)
+# The functional modes' constraints, which the stages up to global routing
+# read; scan_shift.sdc enters only the stamps of the stages that read it.
+TOP_SDC_FUNC := $(filter-out %/scan_shift.sdc,$(TOP_SDC))
 TOP_MODES := high_rate low_rate scan_shift
 TOP_SETUP := flow/top/setup.tcl flow/top/settings.tcl flow/top/checks.tcl
 
@@ -95,20 +98,20 @@ $(TOP_DIR)/stamps/$(1).md5: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) flow/top/config.mk $(TOP_CHANNEL_STAMPED)))
-$(eval $(call top_stamp,floorplan,flow/top/floorplan.tcl $(TOP_SETUP) $(TOP_SDC)))
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC_FUNC) flow/top/config.mk $(TOP_CHANNEL_STAMPED)))
+$(eval $(call top_stamp,floorplan,flow/top/floorplan.tcl $(TOP_SETUP) $(TOP_SDC_FUNC)))
 $(eval $(call top_stamp,scan,flow/top/scan.tcl $(TOP_SETUP)))
 $(eval $(call top_stamp,pdn,flow/top/pdn.tcl $(TOP_SETUP)))
-$(eval $(call top_stamp,global,flow/top/global_place.tcl flow/top/stitch.tcl $(TOP_SETUP) $(TOP_SDC)))
-$(eval $(call top_stamp,place,flow/top/place.tcl $(TOP_SETUP) $(TOP_SDC)))
-$(eval $(call top_stamp,cts,flow/top/cts.tcl flow/top/trunk.tcl flow/top/split_leaves.tcl flow/top/restitch.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED)))
-$(eval $(call top_stamp,balance,flow/top/balance.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED)))
-$(eval $(call top_stamp,repair,flow/top/cts_repair.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED)))
-$(eval $(call top_stamp,shift,flow/top/shift_balance.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED) $(wildcard $(TOP_SHIFT_VIEWS))))
-$(eval $(call top_stamp,grt,flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC)))
+$(eval $(call top_stamp,global,flow/top/global_place.tcl flow/top/stitch.tcl $(TOP_SETUP) $(TOP_SDC_FUNC)))
+$(eval $(call top_stamp,place,flow/top/place.tcl $(TOP_SETUP) $(TOP_SDC_FUNC)))
+$(eval $(call top_stamp,cts,flow/top/cts.tcl flow/top/trunk.tcl flow/top/split_leaves.tcl flow/top/restitch.tcl $(TOP_SETUP) $(TOP_SDC_FUNC) $(TOP_CHANNEL_STAMPED)))
+$(eval $(call top_stamp,balance,flow/top/balance.tcl $(TOP_SETUP) $(TOP_SDC_FUNC) $(TOP_CHANNEL_STAMPED)))
+$(eval $(call top_stamp,repair,flow/top/cts_repair.tcl $(TOP_SETUP) $(TOP_SDC_FUNC) $(TOP_CHANNEL_STAMPED)))
+$(eval $(call top_stamp,shift,flow/top/shift_balance.tcl flow/top/shift_case.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED) $(wildcard $(TOP_SHIFT_VIEWS))))
+$(eval $(call top_stamp,grt,flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC_FUNC)))
 $(eval $(call top_stamp,route,flow/top/detail_route.tcl $(TOP_SETUP)))
-$(eval $(call top_stamp,eco,flow/top/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED) $(wildcard $(TOP_SHIFT_VIEWS))))
-$(eval $(call top_stamp,fix,flow/top/eco_fix.tcl flow/top/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED)))
+$(eval $(call top_stamp,eco,flow/top/eco.tcl flow/top/shift_case.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED) $(wildcard $(TOP_SHIFT_VIEWS))))
+$(eval $(call top_stamp,fix,flow/top/eco_fix.tcl flow/top/eco.tcl flow/top/shift_case.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_CHANNEL_STAMPED)))
 $(eval $(call top_stamp,final,flow/top/final.tcl $(TOP_SETUP)))
 $(eval $(call top_stamp,report,flow/top/report.tcl $(TOP_SETUP) $(TOP_SDC)))
 $(eval $(call top_stamp,check,scripts/check_floorplan.tcl flow/top/targets.tcl flow/top/settings.tcl))

@@ -548,12 +548,9 @@ if {[info exists ::env(TOP_ECO_SHIFT)]} {
   }
   set ::clock_tree_built 1
   top_read_sdc scan_shift
-  # OpenSTA passes no rising edge through a clock gate whose test enable is
-  # held at 1 by case analysis; sign-off times those registers, so test mode
-  # is held at the clock muxes' select pins, as in the flow's own report.
-  unset_case_analysis [get_ports test_mode]
-  set_case_analysis 1 [get_pins u_core_nand_scan.u_nand/B]
-  set_case_analysis 0 [get_pins u_core_nand_func.u_nand/B]
+  # Scan shift as sign-off times it, the gated registers too
+  source [file join [file dirname $eco_script] shift_case.tcl]
+  top_shift_case
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }

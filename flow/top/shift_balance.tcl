@@ -29,6 +29,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 top_read_sdc scan_shift
+source [file join [file dirname [info script]] shift_case.tcl]
+top_shift_case
 estimate_parasitics -placement
 
 set delay_cell BUFx2_ASAP7_75t_L
