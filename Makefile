@@ -47,7 +47,8 @@ early-top: synth-top
 
 # Premise of the scan_shift hold exception on the scan flops' D pins: every
 # scan flop takes SE from scan_en through buffers alone. The check runs on
-# the final top netlist, and on two cases, one of which it must fail.
+# the final netlists of both levels (flat timing reads the exception across
+# both), and on two cases, one of which it must fail.
 SCAN_ENABLE_LIBS = $(wildcard $(TOP_KIT)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) $(TOP_SRAM_LIBS)
 .PHONY: test-scan-enable scan-enable-top
 test-scan-enable:
@@ -56,8 +57,9 @@ test-scan-enable:
 	  echo "test-scan-enable: the check passed a scan flop behind an inverter"; exit 1; \
 	else echo "test-scan-enable: the check failed the inverted case, as it must"; fi
 
-scan-enable-top: final-top abstract-channel
+scan-enable-top: final-top final-channel abstract-channel
 	scripts/scan_enable_check.py --netlist $(TOP_DIR)/6_final.v $(SCAN_ENABLE_LIBS) $(CHANNEL_DIR)/dqrx_channel_SS.lib
+	scripts/scan_enable_check.py --netlist $(CHANNEL_DIR)/6_final.v --module dqrx_channel $(SCAN_ENABLE_LIBS)
 
 # Everything that CI runs
 ci: test-model test-taps5 test-scan-enable bench-top bench-checks bench-channel coverage four-state early-channel \

@@ -713,6 +713,21 @@ disturb shift, such as a reset reaching the partitions' rate-mux
 synchronizers. The ``scan_shift`` constraints of both levels hold the resets
 at 1 by case analysis. Capture is not a timed mode.
 
+In shift every scan flop loads SI, since ``scan_en`` reaches its SE pin
+through buffers alone and is held at 1. The top's ``scan_shift``
+constraints therefore take the hold check off the D pin of each top scan
+flop: the kit's Liberty states its conditional hold checks on D under !SE,
+and the timer keeps the cell's unconditional default check under case
+analysis, which this exception removes. Setup on D and every check on SI
+stay. ``scripts/scan_enable_check.py`` (``make scan-enable-top``) checks
+the premise on the final top netlist: every scan flop's SE net leads back
+to ``scan_en`` through non-inverting buffers, and with SE at 1 the cell's
+next state does not depend on D. On build r23, before the exception,
+sign-off read scan_shift hold at -110.8 ps at SS_shift on 3,359 endpoints.
+A one-corner reading of the same layout with OpenSTA put all but two of
+its 3,381 failing endpoints on such D pins, which the flop does not select
+in shift.
+
 
 Floorplan
 =========

@@ -52,8 +52,14 @@ def read_netlist(path, module):
     if not match:
         fail(f'no module {module} in {path}')
     body = match.group(1)
-    if re.search(r'^\s*assign\b', body, re.M):
-        fail(f'{path} has assign statements, which this check does not follow')
+    # Plain aliases (assign a = b;) count as wires; any other assign stops
+    aliases = {}
+    for statement in re.finditer(r'^\s*assign\b([^;]*);', body, re.M):
+        alias = re.fullmatch(r'\s*(' + NAME + r'(?:\s*\[\d+\])?)\s*=\s*(' + NAME + r'(?:\s*\[\d+\])?)\s*',
+                             statement.group(1))
+        if not alias:
+            fail(f'{path}: cannot read "assign{statement.group(1)};"')
+        aliases[net_name(alias.group(1))] = net_name(alias.group(2))
     inputs = set()
     for declaration in re.finditer(r'^\s*input\s+(?:\[[^\]]*\]\s*)?([^;]*);', body, re.M):
         inputs.update(name.strip() for name in declaration.group(1).split(','))
@@ -69,7 +75,7 @@ def read_netlist(path, module):
         instances.append((cell, name, connections))
     if not instances:
         fail(f'no instance read in module {module} of {path}')
-    return inputs, instances
+    return inputs, instances, aliases
 
 
 def parse_function(text, cell):
@@ -199,7 +205,7 @@ def main():
         if not os.path.isfile(path):
             fail(f'no Liberty file {path}')
         cells.update(liberty_cells.read_liberty(path))
-    inputs, instances = read_netlist(args.netlist, args.module)
+    inputs, instances, aliases = read_netlist(args.netlist, args.module)
     if args.port not in inputs:
         fail(f'{args.port} is not an input port of {args.module}')
 
@@ -232,6 +238,12 @@ def main():
             fail(f'{name} ({cell}) has no SE net')
         path = []
         while net != args.port and net not in checked:
+            if net in aliases:
+                if net in drivers:
+                    fail(f'{name}: SE net {net} has a driver and an assign')
+                path.append(net)
+                net = aliases[net]
+                continue
             found = drivers.get(net, [])
             if len(found) != 1:
                 fail(f'{name}: SE net {net} has {len(found)} drivers, not one buffer')
