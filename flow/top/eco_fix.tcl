@@ -12,18 +12,14 @@ set fix_repeater_cell BUFx16f_ASAP7_75t_R
 set fix_repeater_length 100.0
 set fix_setup_margin 5
 set fix_modes {high_rate low_rate}
-# Port registers: sign-off holds each register on a CORE_CLK port path
-# within 5% of the period (41.7 ps) of the clock's mean register arrival at
-# every corner. A leaf that holds port registers further out than the aim
-# takes its clock from another net of the tree within reach of its buffer,
-# where the timing of its paths allows (port_leaf_moves).
-set fix_port_clock CORE_CLK
-set fix_port_aim 30.0
-set fix_port_reach 30.0
-set fix_port_margin 10.0
+# Hold at FF: delay cells in front of each endpoint under the margin, at
+# most a few an endpoint, each kept only while the endpoint's setup at SS
+# keeps the setup margin. The ECO's delay cell.
+set fix_hold_margin 5.0
+set fix_hold_max_cells 4
+set eco_delay_cell BUFx2_ASAP7_75t_R
 
-# Procedures taken from eco.tcl, which runs its own stage when sourced: the
-# registers behind the ports whose budgets count from a clock's mean arrival
+# Procedures taken from eco.tcl, which runs its own stage when sourced
 proc source_procs {file names} {
   set handle [open $file]
   set chunk ""
@@ -44,7 +40,7 @@ proc source_procs {file names} {
     }
   }
 }
-source_procs $eco_script {mean_budget_ports object_names note_budget is_sequential cells_behind_ports}
+source_procs $eco_script {endpoint_object add_delay_cell report_ends corner_slack}
 
 proc read_lines {file} {
   set handle [open $file]
@@ -194,230 +190,6 @@ foreach net [$block getNets] {
 }
 set lines {}
 
-# Port registers far from the clock's mean arrival. On build r23 one leaf
-# of the west column (clknet_leaf_75) sat at the end of a 450 um branch of
-# three long-wire buffers from the middle of the die; its 20 registers, 17
-# of them the register port's port registers (u_regs.wdata_q,
-# u_regs.reg_rdata), read +17 to +19 ps from the mean at SS and +45 to
-# +47 ps at FF, where wire takes a larger share of the delay. A move of
-# single registers to the leaves beside it failed on trial: the scan hops
-# between neighbours on the leaf had only 17.5 to 29 ps of hold at FF. So
-# the whole leaf moves: its buffer takes its clock from another net of the
-# tree within reach, which keeps the paths inside the leaf as they were.
-# Each candidate net is tried on placement-estimated parasitics; the change
-# of the leaf's offsets from that estimate, added to the extracted reading,
-# predicts its offsets and the slacks of the paths that leave or enter the
-# leaf at both corners. The best candidate that keeps every such path
-# within the margin is taken. Buffers left without a load are removed.
-proc leaf_offsets {pins means net_name} {
-  set found {}
-  dict for {pin corners} $pins {
-    if {[[[sta::sta_to_db_pin $pin] getNet] getName] ne $net_name} continue
-    foreach corner {SS FF} {
-      set offset [expr {([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
-      if {![dict exists $found $corner] || abs($offset) > abs([dict get $found $corner])} {
-        dict set found $corner $offset
-      }
-    }
-  }
-  return $found
-}
-
-# Worst setup and hold slack, in ps, of the paths that leave the leaf's
-# registers for other registers (out) and that enter them from others (in)
-proc leaf_path_slacks {leaf_insts} {
-  set names [dict create]
-  set clock_pins {}
-  set data_pins {}
-  foreach inst $leaf_insts {
-    dict set names [$inst getName] 1
-    lappend clock_pins [sta::find_pin "[$inst getName]/CLK"]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
-        lappend data_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  set slacks {}
-  foreach corner {SS FF} {
-    foreach {kind delay} {setup max hold min} {
-      foreach side {out in} {
-        dict set slacks $side $kind $corner Inf
-      }
-      foreach path [find_timing_paths -path_delay $delay -corner $corner -from $clock_pins \
-          -group_path_count 10000 -endpoint_path_count 1 -slack_max 200] {
-        set end [sta::sta_to_db_pin [get_property $path endpoint]]
-        if {$end ne "NULL" && $end ne "" && [dict exists $names [[$end getInst] getName]]} continue
-        dict set slacks out $kind $corner [expr {min([dict get $slacks out $kind $corner], [get_property $path slack])}]
-      }
-      foreach path [find_timing_paths -path_delay $delay -corner $corner -to $data_pins \
-          -group_path_count 10000 -endpoint_path_count 1 -slack_max 200] {
-        set start [sta::sta_to_db_pin [get_property $path startpoint]]
-        if {$start ne "NULL" && $start ne "" && [dict exists $names [[$start getInst] getName]]} continue
-        dict set slacks in $kind $corner [expr {min([dict get $slacks in $kind $corner], [get_property $path slack])}]
-      }
-    }
-  }
-  return $slacks
-}
-
-# Predicted worst slack after the leaf moves later by move (in ps, at one
-# corner): paths out of the leaf gain hold and lose setup, paths in the
-# other way round
-proc moved_slack {slacks kind corner move} {
-  set sign [expr {$kind eq "hold" ? 1 : -1}]
-  return [expr {min([dict get $slacks out $kind $corner] + $sign * $move,
-                    [dict get $slacks in $kind $corner] - $sign * $move)}]
-}
-
-# The first driver above a net that is not a buffer: the root of its part of
-# the clock tree, such as the core-clock mux or a clock gate
-proc tree_root {net} {
-  for {set steps 0} {$steps < 100} {incr steps} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
-proc port_leaf_moves {spef} {
-  global fix_port_clock fix_port_aim fix_port_reach fix_port_margin fix_setup_margin fix_dir block dbu
-  set ports [mean_budget_ports $fix_port_clock $fix_dir/budgets.sdc]
-  set behind [cells_behind_ports $ports]
-  lassign [::clock_arrival::measure $fix_port_clock] name pins means
-  if {![dict size $pins]} {
-    error "fix: $fix_port_clock reaches no register"
-  }
-  # Leaves that hold a port register over the aim
-  set far {}
-  dict for {pin corners} $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![dict exists $behind [[$iterm getInst] getName]]} continue
-    foreach corner {SS FF} {
-      set offset [expr {([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
-      if {abs($offset) > $fix_port_aim} {
-        dict set far [[$iterm getNet] getName] 1
-      }
-    }
-  }
-  set lines [list "leaves with port registers of $fix_port_clock over $fix_port_aim ps from the mean: [dict size $far]"]
-  set moves {}
-  foreach net_name [dict keys $far] {
-    set net [$block findNet $net_name]
-    set buffer [[$net getFirstOutput] getInst]
-    set input [$buffer findITerm A]
-    if {$input eq "NULL"} {
-      lappend lines "  $net_name: its driver [$buffer getName] has no input A, left"
-      continue
-    }
-    set source [$input getNet]
-    set root [tree_root $source]
-    set insts {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_sequential [$iterm getInst]]} {
-        lappend insts [$iterm getInst]
-      }
-    }
-    set extracted [leaf_offsets $pins $means $net_name]
-    set slacks [leaf_path_slacks $insts]
-    lappend lines [format "  %s (%d registers, buffer %s, root %s): %+.1f ps at SS, %+.1f ps at FF; out hold %.1f/%.1f, in hold %.1f/%.1f, out setup %.1f/%.1f, in setup %.1f/%.1f ps at SS/FF" \
-      $net_name [llength $insts] [$buffer getName] $root [dict get $extracted SS] [dict get $extracted FF] \
-      [dict get $slacks out hold SS] [dict get $slacks out hold FF] [dict get $slacks in hold SS] [dict get $slacks in hold FF] \
-      [dict get $slacks out setup SS] [dict get $slacks out setup FF] [dict get $slacks in setup SS] [dict get $slacks in setup FF]]
-    # Candidate nets: the inputs of clock-tree buffers within reach
-    lassign [$buffer getLocation] x y
-    set candidates {}
-    foreach inst [$block getInsts] {
-      set candidate_input [$inst findITerm A]
-      if {$candidate_input eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
-      set candidate [$candidate_input getNet]
-      if {$candidate eq "NULL" || $candidate eq $source || $candidate eq $net || [$candidate getSigType] ne "CLOCK"} continue
-      lassign [$inst getLocation] cx cy
-      set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-      # Only nets of the same ungated part of the tree, behind no clock gate
-      if {$distance <= $fix_port_reach && [tree_root $candidate] eq $root && $root ne "" &&
-          (![dict exists $candidates [$candidate getName]] || $distance < [dict get $candidates [$candidate getName]])} {
-        dict set candidates [$candidate getName] $distance
-      }
-    }
-    estimate_parasitics -placement
-    lassign [::clock_arrival::measure $fix_port_clock] name estimated_pins estimated_means
-    set estimated [leaf_offsets $estimated_pins $estimated_means $net_name]
-    set best ""
-    dict for {candidate distance} $candidates {
-      $input disconnect
-      $input connect [$block findNet $candidate]
-      estimate_parasitics -placement
-      lassign [::clock_arrival::measure $fix_port_clock] name trial_pins trial_means
-      set trial [leaf_offsets $trial_pins $trial_means $net_name]
-      $input disconnect
-      $input connect $source
-      if {![dict exists $trial SS] || ![dict exists $trial FF]} {
-        lappend lines "    $candidate [format %.1f $distance] um: the leaf's registers lose $fix_port_clock, no"
-        continue
-      }
-      set worst_offset 0.0
-      set worst_slack Inf
-      set row {}
-      foreach corner {SS FF} {
-        set move [expr {[dict get $trial $corner] - [dict get $estimated $corner]}]
-        dict set row $corner $move
-        set worst_offset [expr {max($worst_offset, abs([dict get $extracted $corner] + $move))}]
-        foreach kind {setup hold} {
-          set margin [expr {$kind eq "hold" ? $fix_port_margin : $fix_setup_margin}]
-          set worst_slack [expr {min($worst_slack, [moved_slack $slacks $kind $corner $move] - $margin)}]
-        }
-      }
-      set verdict [expr {$worst_offset <= $fix_port_aim && $worst_slack >= 0 ? "fits" : "no"}]
-      lappend lines [format "    %s %.1f um: moves %+.1f ps at SS, %+.1f ps at FF, worst offset %.1f ps, slack beyond margin %.1f ps: %s" \
-        $candidate $distance [dict get $row SS] [dict get $row FF] $worst_offset $worst_slack $verdict]
-      if {$verdict eq "fits" && ($best eq "" || $worst_offset < [lindex $best 1] - 0.5 ||
-          (abs($worst_offset - [lindex $best 1]) <= 0.5 && $distance < [lindex $best 2]))} {
-        set best [list $candidate $worst_offset $distance]
-      }
-    }
-    if {$best eq ""} {
-      lappend lines "  $net_name: no candidate fits, left"
-      continue
-    }
-    lappend moves $input [lindex $best 0]
-    lappend lines [format "  %s: buffer %s takes its clock from %s (%.1f um), predicted worst offset %.1f ps" \
-      $net_name [$buffer getName] [lindex $best 0] [lindex $best 2] [lindex $best 1]]
-  }
-  # Make the moves, then remove the buffers left without a load
-  foreach {input candidate} $moves {
-    set source [$input getNet]
-    $input disconnect
-    $input connect [$block findNet $candidate]
-    while {$source ne "NULL" && [llength [$source getITerms]] == 1 && ![llength [$source getBTerms]]} {
-      set driver [$source getFirstOutput]
-      if {$driver eq "NULL" || $driver eq ""} break
-      set inst [$driver getInst]
-      set upstream [[$inst findITerm A] getNet]
-      lappend lines "  removed [$inst getName] ([[$inst getMaster] getName]), which drove nothing"
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $source
-      set source $upstream
-    }
-  }
-  estimate_parasitics -placement
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
-  return $lines
-}
-lappend lines {*}[port_leaf_moves $fix_dir/before.spef]
-
 # Split long two-pin nets over the slew bound with a repeater at their
 # middle. These are the partitions' scan feeds along the port band, which
 # the ECO keeps out of its slew repair: a repair buffer lands at the
@@ -484,6 +256,35 @@ lappend lines "slew over [format %.0f $bound] ps at SS after, new nets estimated
 lappend lines [format "setup at SS in high_rate before repair: %.1f ps" [worst max SS]]
 repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning
 lappend lines [format "setup at SS in high_rate after repair: %.1f ps, hold at FF %.1f ps" [worst max SS] [worst min FF]]
+
+# Hold at FF. Both corners are loaded here, so the early port budgets take
+# the fast corner's partition arrival: the reading at FF is sign-off's (on
+# build r24's ECO result -2.8 ps at u_regs.wdata_q[8]/D here and in the
+# one-corner session), while hold at SS is not read. On r24 the misses are
+# the register port's input registers on the late leaf of the west column,
+# whose setup at SS is tight too, so each cell is checked against it.
+set hold_ends [report_ends -path_delay min -corner FF -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $fix_hold_margin]
+lappend lines "hold endpoints under $fix_hold_margin ps at FF before: [llength $hold_ends]"
+foreach end $hold_ends {
+  lassign $end name slack
+  set cells 0
+  set note "left"
+  while {$cells < $fix_hold_max_cells && [corner_slack $name min FF] < $fix_hold_margin} {
+    set cell [get_full_name [add_delay_cell $name]]
+    if {[corner_slack $name max SS] < $fix_setup_margin} {
+      if {[llength [get_cells -quiet $cell]] != 1} {
+        error "fix: the trial cell $cell is not found"
+      }
+      remove_buffers $cell
+      set note "a further cell would take setup at SS under $fix_setup_margin ps"
+      break
+    }
+    incr cells
+  }
+  lappend lines [format "  %s: %.1f ps, %d delay cells, now %.1f ps at FF and setup %.1f ps at SS%s" $name $slack $cells \
+    [corner_slack $name min FF] [corner_slack $name max SS] [expr {$note eq "left" ? "" : "; $note"}]]
+}
 
 # Cells that the fix added or resized
 set edited {}
