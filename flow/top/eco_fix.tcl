@@ -14,8 +14,9 @@ set fix_setup_margin 5
 set fix_modes {high_rate low_rate}
 # Hold at FF: delay cells in front of each endpoint under the margin, at
 # most a few an endpoint, each kept only while the endpoint's setup at SS
-# keeps the setup margin. The ECO's delay cell.
+# stays met. The ECO's delay cell.
 set fix_hold_margin 5.0
+set fix_hold_setup_margin 0.0
 set fix_hold_max_cells 4
 set eco_delay_cell BUFx2_ASAP7_75t_R
 
@@ -176,7 +177,6 @@ set_routing_layers -signal $bottom_routing_layer-$top_routing_layer \
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
 
 # Each cell's master and each net's pin count before the edits, to find
 # the new and resized cells and the nets whose pins change
@@ -272,12 +272,12 @@ foreach end $hold_ends {
   set note "left"
   while {$cells < $fix_hold_max_cells && [corner_slack $name min FF] < $fix_hold_margin} {
     set cell [get_full_name [add_delay_cell $name]]
-    if {[corner_slack $name max SS] < $fix_setup_margin} {
+    if {[corner_slack $name max SS] < $fix_hold_setup_margin} {
       if {[llength [get_cells -quiet $cell]] != 1} {
         error "fix: the trial cell $cell is not found"
       }
       remove_buffers $cell
-      set note "a further cell would take setup at SS under $fix_setup_margin ps"
+      set note "a further cell would take setup at SS under $fix_hold_setup_margin ps"
       break
     }
     incr cells
@@ -328,6 +328,12 @@ foreach inst $edited {
 }
 top_check_supply
 
+# Incremental global routing opens only now. On build r24's ECO result,
+# repair with it open stopped with GRT-0703 (a pin that the net's stored
+# route does not reach). Every net that the edits changed is marked for it
+# by reconnecting one of its pins, and routed when it closes.
+global_route -start_incremental
+
 # Drop the wires of the nets that the edited cells join, and of the nets
 # whose pins changed, such as the input net of a buffer that repair removed
 set dropped 0
@@ -343,12 +349,21 @@ foreach net [$block getNets] {
     lappend drop_nets $net
   }
 }
-foreach net $drop_nets {
-  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+set marked 0
+foreach net [lsort -unique $drop_nets] {
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr dropped
   }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+    incr marked
+  }
 }
+lappend lines "routing: $marked changed nets marked for incremental global routing"
 global_route -end_incremental
 write_db $fix_dir/edited.odb
 lappend lines "routing: wires of $dropped nets dropped"
