@@ -190,6 +190,18 @@ foreach net [$block getNets] {
 }
 set lines {}
 
+# Setup at SS by sizing and threshold swaps on the extracted wires, before
+# incremental global routing opens. On build r24's ECO result, repair with
+# it open stopped with GRT-0703 (a pin that a net's stored route does not
+# reach); with it opened after all edits, the nets that repair and the
+# repeaters created got no route. Sizing keeps every net, so the round
+# sizes here, and adds cells only once incremental routing is open.
+lappend lines [format "setup at SS in high_rate before repair: %.1f ps" [worst max SS]]
+repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal
+lappend lines [format "setup at SS in high_rate after repair: %.1f ps, hold at FF %.1f ps" [worst max SS] [worst min FF]]
+global_route -start_incremental
+
 # Split long two-pin nets over the slew bound with a repeater at their
 # middle. These are the partitions' scan feeds along the port band, which
 # the ECO keeps out of its slew repair: a repair buffer lands at the
@@ -251,11 +263,6 @@ foreach corner {SS FF} {
   read_spef -corner $corner $fix_dir/before.spef
 }
 lappend lines "slew over [format %.0f $bound] ps at SS after, new nets estimated on $bottom_routing_layer: [expr {[llength [slew_pins $bound]] / 2}] pins"
-
-# Setup at SS by sizing and buffering on the extracted wires
-lappend lines [format "setup at SS in high_rate before repair: %.1f ps" [worst max SS]]
-repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning
-lappend lines [format "setup at SS in high_rate after repair: %.1f ps, hold at FF %.1f ps" [worst max SS] [worst min FF]]
 
 # Hold at FF. Both corners are loaded here, so the early port budgets take
 # the fast corner's partition arrival: the reading at FF is sign-off's (on
@@ -328,12 +335,8 @@ foreach inst $edited {
 }
 top_check_supply
 
-# Incremental global routing opens only now. On build r24's ECO result,
-# repair with it open stopped with GRT-0703 (a pin that the net's stored
-# route does not reach). Every net that the edits changed is marked for it
-# by reconnecting one of its pins, and routed when it closes.
-global_route -start_incremental
-
+# Every net that the edits changed is marked for incremental global
+# routing by reconnecting one of its pins, and routed when it closes.
 # Drop the wires of the nets that the edited cells join, and of the nets
 # whose pins changed, such as the input net of a buffer that repair removed
 set dropped 0
