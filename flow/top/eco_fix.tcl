@@ -190,18 +190,6 @@ foreach net [$block getNets] {
 }
 set lines {}
 
-# Setup at SS by sizing and threshold swaps on the extracted wires, before
-# incremental global routing opens. On build r24's ECO result, repair with
-# it open stopped with GRT-0703 (a pin that a net's stored route does not
-# reach); with it opened after all edits, the nets that repair and the
-# repeaters created got no route. Sizing keeps every net, so the round
-# sizes here, and adds cells only once incremental routing is open.
-lappend lines [format "setup at SS in high_rate before repair: %.1f ps" [worst max SS]]
-repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal
-lappend lines [format "setup at SS in high_rate after repair: %.1f ps, hold at FF %.1f ps" [worst max SS] [worst min FF]]
-global_route -start_incremental
-
 # Split long two-pin nets over the slew bound with a repeater at their
 # middle. These are the partitions' scan feeds along the port band, which
 # the ECO keeps out of its slew repair: a repair buffer lands at the
@@ -263,6 +251,11 @@ foreach corner {SS FF} {
   read_spef -corner $corner $fix_dir/before.spef
 }
 lappend lines "slew over [format %.0f $bound] ps at SS after, new nets estimated on $bottom_routing_layer: [expr {[llength [slew_pins $bound]] / 2}] pins"
+
+# Setup at SS by sizing and buffering on the extracted wires
+lappend lines [format "setup at SS in high_rate before repair: %.1f ps" [worst max SS]]
+repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning
+lappend lines [format "setup at SS in high_rate after repair: %.1f ps, hold at FF %.1f ps" [worst max SS] [worst min FF]]
 
 # Hold at FF. Both corners are loaded here, so the early port budgets take
 # the fast corner's partition arrival: the reading at FF is sign-off's (on
@@ -335,8 +328,6 @@ foreach inst $edited {
 }
 top_check_supply
 
-# Every net that the edits changed is marked for incremental global
-# routing by reconnecting one of its pins, and routed when it closes.
 # Drop the wires of the nets that the edited cells join, and of the nets
 # whose pins changed, such as the input net of a buffer that repair removed
 set dropped 0
@@ -352,22 +343,21 @@ foreach net [$block getNets] {
     lappend drop_nets $net
   }
 }
-set marked 0
 foreach net [lsort -unique $drop_nets] {
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  if {[$net getWire] ne "NULL"} {
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr dropped
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
-  }
 }
-lappend lines "routing: $marked changed nets marked for incremental global routing"
-global_route -end_incremental
+
+# Guides for every net from a whole global route, which the detailed router
+# reads only for the nets without wires. On build r24's ECO result
+# incremental global routing failed three ways: repair with it open stopped
+# with GRT-0703 (a pin that a net's stored route does not reach); opened
+# after the edits, it left the 15 nets that they created without a route;
+# opened after sizing alone, it crashed the sizing (a segmentation fault in
+# its callback on a master swap).
+global_route -congestion_iterations 30 -verbose
 write_db $fix_dir/edited.odb
 lappend lines "routing: wires of $dropped nets dropped"
 
