@@ -12,36 +12,6 @@ set fix_repeater_cell BUFx16f_ASAP7_75t_R
 set fix_repeater_length 100.0
 set fix_setup_margin 5
 set fix_modes {high_rate low_rate}
-# Hold at FF: delay cells in front of each endpoint under the margin, at
-# most a few an endpoint, each kept only while the endpoint's setup at SS
-# stays met. The ECO's delay cell.
-set fix_hold_margin 5.0
-set fix_hold_setup_margin 0.0
-set fix_hold_max_cells 4
-set eco_delay_cell BUFx2_ASAP7_75t_R
-
-# Procedures taken from eco.tcl, which runs its own stage when sourced
-proc source_procs {file names} {
-  set handle [open $file]
-  set chunk ""
-  set found {}
-  foreach line [split [read $handle] \n] {
-    append chunk $line \n
-    if {![info complete $chunk]} continue
-    if {[regexp {^proc (\S+) } $chunk -> name] && $name in $names} {
-      uplevel #0 $chunk
-      lappend found $name
-    }
-    set chunk ""
-  }
-  close $handle
-  foreach name $names {
-    if {$name ni $found} {
-      error "fix: no procedure $name in $file"
-    }
-  }
-}
-source_procs $eco_script {endpoint_object add_delay_cell report_ends corner_slack}
 
 proc read_lines {file} {
   set handle [open $file]
@@ -177,6 +147,7 @@ set_routing_layers -signal $bottom_routing_layer-$top_routing_layer \
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -start_incremental
 
 # Each cell's master and each net's pin count before the edits, to find
 # the new and resized cells and the nets whose pins change
@@ -257,35 +228,6 @@ lappend lines [format "setup at SS in high_rate before repair: %.1f ps" [worst m
 repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning
 lappend lines [format "setup at SS in high_rate after repair: %.1f ps, hold at FF %.1f ps" [worst max SS] [worst min FF]]
 
-# Hold at FF. Both corners are loaded here, so the early port budgets take
-# the fast corner's partition arrival: the reading at FF is sign-off's (on
-# build r24's ECO result -2.8 ps at u_regs.wdata_q[8]/D here and in the
-# one-corner session), while hold at SS is not read. On r24 the misses are
-# the register port's input registers on the late leaf of the west column,
-# whose setup at SS is tight too, so each cell is checked against it.
-set hold_ends [report_ends -path_delay min -corner FF -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max $fix_hold_margin]
-lappend lines "hold endpoints under $fix_hold_margin ps at FF before: [llength $hold_ends]"
-foreach end $hold_ends {
-  lassign $end name slack
-  set cells 0
-  set note "left"
-  while {$cells < $fix_hold_max_cells && [corner_slack $name min FF] < $fix_hold_margin} {
-    set cell [get_full_name [add_delay_cell $name]]
-    if {[corner_slack $name max SS] < $fix_hold_setup_margin} {
-      if {[llength [get_cells -quiet $cell]] != 1} {
-        error "fix: the trial cell $cell is not found"
-      }
-      remove_buffers $cell
-      set note "a further cell would take setup at SS under $fix_hold_setup_margin ps"
-      break
-    }
-    incr cells
-  }
-  lappend lines [format "  %s: %.1f ps, %d delay cells, now %.1f ps at FF and setup %.1f ps at SS%s" $name $slack $cells \
-    [corner_slack $name min FF] [corner_slack $name max SS] [expr {$note eq "left" ? "" : "; $note"}]]
-}
-
 # Cells that the fix added or resized
 set edited {}
 foreach inst [$block getInsts] {
@@ -343,21 +285,13 @@ foreach net [$block getNets] {
     lappend drop_nets $net
   }
 }
-foreach net [lsort -unique $drop_nets] {
+foreach net $drop_nets {
   if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr dropped
   }
 }
-
-# Guides for every net from a whole global route, which the detailed router
-# reads only for the nets without wires. On build r24's ECO result
-# incremental global routing failed three ways: repair with it open stopped
-# with GRT-0703 (a pin that a net's stored route does not reach); opened
-# after the edits, it left the 15 nets that they created without a route;
-# opened after sizing alone, it crashed the sizing (a segmentation fault in
-# its callback on a master swap).
-global_route -congestion_iterations 30 -verbose
+global_route -end_incremental
 write_db $fix_dir/edited.odb
 lappend lines "routing: wires of $dropped nets dropped"
 
