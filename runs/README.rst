@@ -271,3 +271,13 @@ report after global routing.
      - 0 (sign-off drc)
      - n/a
      - ``r23_top_fix.rst``, ``r23_results.rst``
+   * - r24
+     - top
+     - ECO (scan shift constraints and shift sessions changed; the fix round stopped, no final database)
+     - -17.2 (ECO's reading)
+     - n/a
+     - -2.8 (ECO's reading)
+     - n/a
+     - n/a
+     - n/a
+     - ``r24_top_shift.rst``

@@ -113,7 +113,7 @@ The extraction of the ECO result already warns that eight of the ECO's
 long-wire buffers (``wire12947``, ``wire18777``, ``wire18781``,
 ``wire18783``, ``wire20856``, ``wire20857``, ``wire20859``,
 ``wire20860``) are not connected to the nets that their stored wires reach. So the ECO result itself holds routes that
-no longer match its connectivity, which would explain all four stops; this
+no longer match its connectivity, which would explain all five stops; this
 was not traced further. The round's file is back at r23's, the attempts
 stay in the history (commits 14b86c5 to 9a0dd00), and the top's flow at
 this tree stops in the fix round on these inputs. Build r24 has no final
