@@ -46,6 +46,18 @@ build r23 (`runs/r23_top_fix.rst`) is r20's layout with the fix round of
 the flow at the head of this tree. Its whole `signoff run --record` had reported every check but `routing` and `goals` when this tree was committed, with `slack` (scan_shift hold), `clocks` (CORE_CLK port-register skew at FF) and the `tool:` row of `sdc` open and every other check passed. Setup and hold in the functional modes and the slew limit now pass. The run had not yet written its verdict or its record. Every item found failing
 stands in `signoff/pending` with its figure.
 
+Since the release the top's `scan_shift` constraints take the hold check
+off the D pins of its scan flops, whose SE pin `scan_en` holds at 1 in
+shift (specification, Scan; `scripts/scan_enable_check.py` checks that
+premise), and the flow's shift sessions time the registers behind clock
+gates. Build r24 rebuilt the top with them from the scan-clock balancing
+stage on (`runs/r24_top_shift.rst`): the ECO padded the real `scan_in`
+hops and read every shift side at +2.6 ps or more, but the fix round
+stopped on that ECO result in each of five attempts, so r24 has no final
+database and sign-off has not read the new constraints on a layout. At this
+tree `make gds-top` reruns the top from that stage and stops in the fix
+round the same way. Release 1.0 stays r23.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, lowest channel | at least 32.9 atoms per 32 word-clock cycles | 33.001 | testbench `+test=workload` |
@@ -67,7 +79,7 @@ stands in `signoff/pending` with its figure.
 | Top die area | at most 171,500 um2 | 166,887 um2 (r23) | sign-off `goals` |
 | Top setup WNS, SS, functional modes | at least 0 | +0.3 ps (r23; r20: -11.1 ps on 2 endpoints), TT and FF pass | sign-off `slack` |
 | Top hold WNS, functional modes | at least 0 | passes at every corner, +5.0 ps at FF (r23; r16: -9.0 ps) | sign-off `slack` |
-| Top scan_shift | at least 0 | setup passes, hold -110.8 ps at SS_shift (3,359 endpoints), -82.9 ps at TT_shift, -69.5 ps at FF_shift (r23; r20: -114.3 ps at SS_shift) | sign-off `slack` |
+| Top scan_shift | at least 0 | setup passes, hold -110.8 ps at SS_shift (3,359 endpoints), -82.9 ps at TT_shift, -69.5 ps at FF_shift (r23, before the constraints of this tree; r20: -114.3 ps at SS_shift); r24's ECO read every shift side at +2.6 ps or more (flow's reading, no sign-off) | sign-off `slack`, `runs/r24_top_shift.rst` |
 | Top hold buffers | about 2,000 | 7,590 with the ECO's delay cells (r23, as r20; r18: 5,876) | `scripts/hold_buffer_table.tcl` |
 | Top signal slew | at most 320 ps | passes in every mode and corner (r23; r20: 382.7 ps on 5 pins) | sign-off `electrical` |
 | Top CORE_CLK port-register skew | at most 41.7 ps | 46.8 ps at FF (17 of 1,149), SS passes (r23; r20: 47.2 ps; r16: 50.2 ps at SS, 69.6 ps at FF) | sign-off `clocks` |
@@ -130,7 +142,16 @@ Open:
   branch, so they are late at FF and not at SS. A trial with SLVT twins on
   that branch's last two buffers took them from +47.2 to +42.1 ps at FF
   while costing 13.6 ps of the register port's 20 ps setup at SS, so it was
-  not adopted.
+  not adopted. Two more trials on r23 (`runs/r24_top_shift.rst`): moving
+  single registers off the leaf fails on the leaf's own scan hops, and
+  moving the whole leaf onto a balancing-chain tap was predicted at
+  +25.1 ps at SS and +22.6 ps at FF, but is not in the flow.
+- Top r24: the fix round stops on the rebuilt ECO result (GRT-0703 in
+  repair with incremental global routing open, unrouted nets after the
+  routing session, a crash in the global router's callback); the ECO
+  result's extraction shows eight long-wire buffers off the nets that
+  their wires reach. Its ECO reading has setup -17.2 ps at SS and hold
+  -2.8 ps at FF on `u_regs.wdata_q`, which sits on the late leaf above.
 - Core-clock insertion and skew through the hierarchy (r23: 645.6 ps and
   153.1 ps at SS against 600 ps and 100 ps). The partition's share meets
   its budget (295.2 ps from its pin on r19). The top's balancing stage
@@ -167,6 +188,9 @@ hierarchy), `scripts/rate_mux_pulse.tcl` (pulse at the rate-mux output),
 `scripts/sram_clock_gates.tcl` (a clock gate in front of every SRAM),
 `scripts/four_state_sim.sh` (no control output unknown after reset),
 `scripts/scan_shift_sim.sh` (shift through every chain of the final netlist),
+`scripts/scan_enable_check.py` (every scan flop takes SE from `scan_en`
+through buffers alone, the premise of the shift constraints' exception on
+D; `make scan-enable-top`),
 `scripts/hold_buffer_table.tcl` (hold buffers by launch and capture group),
 `scripts/phy_timing.tcl` (the top timed with the PHY views attached),
 `scripts/rate_switch_sim.sh` (50 rate switches on the final netlists with
@@ -182,7 +206,8 @@ make -j 3 --output-sync=target ci
 ```
 
 This runs the model's self-checks, the five-tap model comparison
-(`scripts/run_taps5.sh`), `signoff run --only lock,design,bench,mutants` at
+(`scripts/run_taps5.sh`), the scan-enable check on a good and an inverted
+case (`make test-scan-enable`), `signoff run --only lock,design,bench,mutants` at
 both levels, the testbench with the handshake checks bound into the
 register port (`make bench-checks`), sign-off's coverage check on the
 testbench, the four-state
