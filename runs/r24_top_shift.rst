@@ -63,12 +63,15 @@ that enter it (B) at SS and FF; after the stage, the worst of the four.
 
 The ECO's scan shift session on the routed layout, which now times the
 gated registers, read the ``scan_in`` hops into the first flops of two top
-chains at -93.4 ps at SS and -69.4 ps at FF, and a third hop into
-``u_regs.reg_rdata[31]``, which the old reading did not see. It padded them
-with 12 delay cells (5 on ``g_ctl[0].rdata[34]/SI``, 6 on
-``u_regs.reg_rdata[31]/SI``, 1 on ``u_rr1.g_bank[0].data[199]/SI``), after
-which it read every side at +2.6 ps or more at both corners
-(``eco/before_shift_mend.tsv``).
+chains at -93.4 ps at SS and -69.4 ps at FF, and a third SI hop, into
+``u_regs.reg_rdata[31]``, at -55.6 ps. It planned 12 delay cells (5 on
+``g_ctl[0].rdata[34]/SI``, 6 on ``u_regs.reg_rdata[31]/SI``, 1 on
+``u_rr1.g_bank[0].data[199]/SI``) and moves of the partitions' scan clocks,
+after which its plan read every side at +2.6 ps or more at both corners
+(``eco/before_shift_mend.tsv``). On the routed ECO result
+(``eco/after_shift.tsv``) the shift session read every side at +4.7 ps or
+more at FF and +15.9 ps or more at SS, except u_ch0's PHY inputs at
+-0.3 ps at FF.
 
 The ECO's own reading of its result (``reports/5_eco.rpt``): setup -17.2 ps
 at SS and hold -2.8 ps at FF in both functional modes, 5 pins over the slew
@@ -157,9 +160,9 @@ What r24 shows and what it does not
 
 * In the flow's own readings the shift fix works: the balancing stage
   ends every partition's sides at +9.3 ps or more at placement, and the
-  ECO's shift session, which now times the gated registers, padded the
-  three real ``scan_in`` hops and read every side at +2.6 ps or more at
-  both corners on the routed layout.
+  ECO's shift session, which now times the gated registers, padded three
+  SI hops and read every side at +4.7 ps or more on the routed layout,
+  except u_ch0's PHY inputs at -0.3 ps at FF.
 * Sign-off has not read the new constraints on any layout: r23's layout
   predates them, and r24 has no final database.
 * The functional hold miss on ``u_regs.wdata_q`` at FF (-2.8 ps) and the

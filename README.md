@@ -51,12 +51,15 @@ off the D pins of its scan flops, whose SE pin `scan_en` holds at 1 in
 shift (specification, Scan; `scripts/scan_enable_check.py` checks that
 premise), and the flow's shift sessions time the registers behind clock
 gates. Build r24 rebuilt the top with them from the scan-clock balancing
-stage on (`runs/r24_top_shift.rst`): the ECO padded the real `scan_in`
-hops and read every shift side at +2.6 ps or more, but the fix round
+stage on (`runs/r24_top_shift.rst`): the ECO padded three SI hops and on
+its routed result read every shift side at +4.7 ps or more but u_ch0's
+PHY inputs (-0.3 ps at FF), and the fix round
 stopped on that ECO result in each of five attempts, so r24 has no final
 database and sign-off has not read the new constraints on a layout. At this
-tree `make gds-top` reruns the top from that stage and stops in the fix
-round the same way. Release 1.0 stays r23.
+tree `make gds-top` reruns the top from that stage; its fix round is r23's
+file again, whose order of steps stopped with GRT-0703 on r24's ECO result
+in the second attempt (that file itself was not rerun). Release 1.0 stays
+r23.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -79,7 +82,7 @@ round the same way. Release 1.0 stays r23.
 | Top die area | at most 171,500 um2 | 166,887 um2 (r23) | sign-off `goals` |
 | Top setup WNS, SS, functional modes | at least 0 | +0.3 ps (r23; r20: -11.1 ps on 2 endpoints), TT and FF pass | sign-off `slack` |
 | Top hold WNS, functional modes | at least 0 | passes at every corner, +5.0 ps at FF (r23; r16: -9.0 ps) | sign-off `slack` |
-| Top scan_shift | at least 0 | setup passes, hold -110.8 ps at SS_shift (3,359 endpoints), -82.9 ps at TT_shift, -69.5 ps at FF_shift (r23, before the constraints of this tree; r20: -114.3 ps at SS_shift); r24's ECO read every shift side at +2.6 ps or more (flow's reading, no sign-off) | sign-off `slack`, `runs/r24_top_shift.rst` |
+| Top scan_shift | at least 0 | setup passes, hold -110.8 ps at SS_shift (3,359 endpoints), -82.9 ps at TT_shift, -69.5 ps at FF_shift (r23, before the constraints of this tree; r20: -114.3 ps at SS_shift); r24's routed ECO result: every shift side +4.7 ps or more but u_ch0's PHY inputs, -0.3 ps at FF (flow's reading, no sign-off) | sign-off `slack`, `runs/r24_top_shift.rst` |
 | Top hold buffers | about 2,000 | 7,590 with the ECO's delay cells (r23, as r20; r18: 5,876) | `scripts/hold_buffer_table.tcl` |
 | Top signal slew | at most 320 ps | passes in every mode and corner (r23; r20: 382.7 ps on 5 pins) | sign-off `electrical` |
 | Top CORE_CLK port-register skew | at most 41.7 ps | 46.8 ps at FF (17 of 1,149), SS passes (r23; r20: 47.2 ps; r16: 50.2 ps at SS, 69.6 ps at FF) | sign-off `clocks` |
