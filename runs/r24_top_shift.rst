@@ -83,7 +83,7 @@ Fix round
 =========
 
 The fix round of r23 did not run through on this ECO result. Each attempt
-below is a commit of ``flow/top/eco_fix.tcl``; the round's sessions before
+below but r23's own is a commit of ``flow/top/eco_fix.tcl``; the round's sessions before
 the edits read the same figures each time (setup -17.2 ps at SS, hold
 -2.8 ps at FF).
 
@@ -107,6 +107,8 @@ the edits read the same figures each time (setup -17.2 ps at SS, hold
    * - sizing only before incremental routing opens, new cells after
      - a segmentation fault in the global router's callback on the first
        master swap (``GRouteDbCbk::instItermsDirty``)
+   * - r23's round as it is (the file of this tree), run last
+     - GRT-0703 in ``repair_timing``, as in the second attempt
    * - all edits first, then a whole global route for the guides
      - the edits ran (20 cells added or resized) and the global route gave
        guides to all 41 nets without wires; the routing session then
@@ -116,7 +118,7 @@ The extraction of the ECO result already warns that eight of the ECO's
 long-wire buffers (``wire12947``, ``wire18777``, ``wire18781``,
 ``wire18783``, ``wire20856``, ``wire20857``, ``wire20859``,
 ``wire20860``) are not connected to the nets that their stored wires reach. So the ECO result itself holds routes that
-no longer match its connectivity, which would explain all five stops; this
+no longer match its connectivity, which would explain all six stops; this
 was not traced further. The round's file is back at r23's, the attempts
 stay in the history (commits 14b86c5 to 9a0dd00), and the top's flow at
 this tree stops in the fix round on these inputs. Build r24 has no final

@@ -57,9 +57,8 @@ PHY inputs (-0.3 ps at FF), and the fix round
 stopped on that ECO result in each of five attempts, so r24 has no final
 database and sign-off has not read the new constraints on a layout. At this
 tree `make gds-top` reruns the top from that stage; its fix round is r23's
-file again, whose order of steps stopped with GRT-0703 on r24's ECO result
-in the second attempt (that file itself was not rerun). Release 1.0 stays
-r23.
+file again, which stops with GRT-0703 on r24's ECO result (run at this
+tree). Release 1.0 stays r23.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
