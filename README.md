@@ -54,7 +54,7 @@ gates. Build r24 rebuilt the top with them from the scan-clock balancing
 stage on (`runs/r24_top_shift.rst`): the ECO padded three SI hops and on
 its routed result read every shift side at +4.7 ps or more but u_ch0's
 PHY inputs (-0.3 ps at FF), and the fix round
-stopped on that ECO result in each of five attempts, so r24 has no final
+stopped on that ECO result in each of six attempts, so r24 has no final
 database and sign-off has not read the new constraints on a layout. At this
 tree `make gds-top` reruns the top from that stage; its fix round is r23's
 file again, which stops with GRT-0703 on r24's ECO result (run at this
