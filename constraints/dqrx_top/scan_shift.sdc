@@ -12,5 +12,12 @@ source [file join [file dirname [info script]] top.tcl]
 # checks the premise on each netlist: every scan flop's SE net leads back to
 # the scan_en port through non-inverting buffers only. Setup stays checked,
 # and SI keeps its hold check.
+#
+# Before scan insertion (the synthesized netlist that the early check reads)
+# the top has no scan flops and there is nothing to except; the exception is
+# then left out rather than given an empty list.
 set scan_flop_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
-set_false_path -hold -to $scan_flop_data
+if {[llength $scan_flop_data] > 0} {
+  # No hold check at the scan flops' D pins in shift (reason above)
+  set_false_path -hold -to $scan_flop_data
+}
