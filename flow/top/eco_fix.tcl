@@ -225,7 +225,12 @@ lappend lines "slew over [format %.0f $bound] ps at SS after, new nets estimated
 
 # Setup at SS by sizing and buffering on the extracted wires
 lappend lines [format "setup at SS in high_rate before repair: %.1f ps" [worst max SS]]
-repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning
+# Buffer removal is left out: it merges the global routes of the removed
+# buffer's two nets at its pins, and on a routed ECO result whose routes for
+# some nets no longer reach every pin (build r24: GRT-0703, RSZ-0074 on
+# net11918) the repair stops there. Without it the same repair ran through
+# on that database in a trial (-17.2 to +6.5 ps at SS in high_rate).
+repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 lappend lines [format "setup at SS in high_rate after repair: %.1f ps, hold at FF %.1f ps" [worst max SS] [worst min FF]]
 
 # Cells that the fix added or resized
