@@ -206,7 +206,21 @@ if {$mode eq "scan_shift"} {
       set_case_analysis 0 [get_pins u_ch$n/u_clkroot/u_func_$side/u_nand/B]
     }
   }
-  note "flat timing: test mode held at the test-mux pins, scan_en and test_mode ports left free"
+  # The scan enable is held where it acts, at the SE pin of every scan flop
+  # of both levels, as the flow's shift sessions hold it
+  # (flow/top/shift_case.tcl), so the gates' test enable stays free. The
+  # two ports are constants in shift (the scan_shift constraints hold them
+  # by case analysis), so no path starts at them: left free here, the
+  # scan_en port would be timed into every SE pin as a data input.
+  set flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set enables [get_pins -of_objects $flops -filter "name == SE"]
+  if {![llength $flops] || [llength $enables] != [llength $flops]} {
+    give_up "shift: [llength $flops] scan flops with [llength $enables] SE pins"
+  }
+  set_case_analysis 1 $enables
+  set_false_path -from [get_ports {test_mode scan_en}]
+  figure shift_held_enables [llength $enables]
+  note "flat timing: test mode held at the test-mux pins, scan enable at [llength $enables] scan flops' SE pins, no path from the test_mode and scan_en ports"
 }
 
 # Carry each partition's clocks, case analysis and exceptions onto its
