@@ -273,11 +273,11 @@ report after global routing.
      - ``r23_top_fix.rst``, ``r23_results.rst``
    * - r24
      - top
-     - ECO (scan shift constraints and shift sessions changed; the fix round stopped, no final database)
-     - -17.2 (ECO's reading)
-     - n/a
-     - -2.8 (ECO's reading)
-     - n/a
-     - n/a
-     - n/a
+     - GDS and whole sign-off (scan shift constraints and shift sessions changed; SIGNOFF FAIL: slack, constrained; clocks and sdc open)
+     - +3.3
+     - 0
+     - -2.6 (3 endpoints; scan_shift -7.6 at FF_shift)
+     - 0
+     - 0 (sign-off drc)
+     - 5,789 (sign-off)
      - ``r24_top_shift.rst``

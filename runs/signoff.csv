@@ -22,16 +22,16 @@ dqrx_top,bench_idle_end_ns,5280
 dqrx_top,bench_idle_start_ns,4613.4
 dqrx_top,bench_workload_end_ns,4054
 dqrx_top,bench_workload_start_ns,1387.2
-dqrx_top,cell_area_um2,5792.58
+dqrx_top,cell_area_um2,5788.64
 dqrx_top,core_area_um2,164705
 dqrx_top,die_area_um2,166887
-dqrx_top,excepted_endpoints,44
-dqrx_top,exceptions,9
-dqrx_top,hold_slack_ns,-0.114279
+dqrx_top,excepted_endpoints,6891
+dqrx_top,exceptions,10
+dqrx_top,hold_slack_ns,-0.007593
 dqrx_top,max_delays_ns,0.8
 dqrx_top,period_ns,0.9166
-dqrx_top,power_mw,165.719
-dqrx_top,setup_slack_ns,-0.011056
+dqrx_top,power_mw,165.706
+dqrx_top,setup_slack_ns,0.003269
 dqrx_top,synth_cells,25996
 dqrx_top,timed_endpoints,61681
-dqrx_top,wire_length_um,720100
+dqrx_top,wire_length_um,719459
