@@ -726,7 +726,9 @@ next state does not depend on D. On build r23, before the exception,
 sign-off read scan_shift hold at -110.8 ps at SS_shift on 3,359 endpoints.
 A one-corner reading of the same layout with OpenSTA put all but two of
 its 3,381 failing endpoints on such D pins, which the flop does not select
-in shift.
+in shift. On build r24, with the exception, sign-off passes scan_shift hold
+at SS_shift and TT_shift. The register-port inputs reach only such D pins
+in shift, so that mode gives them no hold check.
 
 
 Floorplan

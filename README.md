@@ -51,14 +51,16 @@ off the D pins of its scan flops, whose SE pin `scan_en` holds at 1 in
 shift (specification, Scan; `scripts/scan_enable_check.py` checks that
 premise), and the flow's shift sessions time the registers behind clock
 gates. Build r24 rebuilt the top with them from the scan-clock balancing
-stage on (`runs/r24_top_shift.rst`): the ECO padded three SI hops and on
-its routed result read every shift side at +4.7 ps or more but u_ch0's
-PHY inputs (-0.3 ps at FF), and the fix round
-stopped on that ECO result in each of six attempts, so r24 has no final
-database and sign-off has not read the new constraints on a layout. At this
-tree `make gds-top` reruns the top from that stage; its fix round is r23's
-file again, which stops with GRT-0703 on r24's ECO result (run at this
-tree). Release 1.0 stays r23.
+stage on (`runs/r24_top_shift.rst`), and its fix round runs without buffer
+removal, which had stopped it on r24's ECO result. Its whole
+`signoff run --record` ends SIGNOFF FAIL: scan_shift hold passes at SS and
+TT and misses by 7.6 ps at FF on u_ch0's PHY inputs (r23: -110.8 ps at
+SS); the functional hold misses by 2.6 ps at FF on three register-port
+inputs (r23 passed); the CORE_CLK port registers reach 69.0 ps from their
+mean at FF and 41.8 ps at SS; and `constrained` fails on the register-port
+inputs, whose hold the shift exception cuts. Setup, slew, DRC, LVS, IR and
+the other checks pass. `runs/signoff.csv` holds r24's figures. Release 1.0
+stays r23.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -79,18 +81,18 @@ tree). Release 1.0 stays r23.
 | Idle cell power against full load, TT | at most 15% | 9.67% (top r23, partition r19; r20 the same; r11 with r14: 9.06%); clock trees, ICGs and muxes 6.35% against their 5% | `scripts/idle_power.sh`, `runs/r23_results.rst` |
 | Top utilization | at most 52% | 51.22% (r23; r18: 53.42%) | `scripts/layout_metrics.tcl` |
 | Top die area | at most 171,500 um2 | 166,887 um2 (r23) | sign-off `goals` |
-| Top setup WNS, SS, functional modes | at least 0 | +0.3 ps (r23; r20: -11.1 ps on 2 endpoints), TT and FF pass | sign-off `slack` |
-| Top hold WNS, functional modes | at least 0 | passes at every corner, +5.0 ps at FF (r23; r16: -9.0 ps) | sign-off `slack` |
-| Top scan_shift | at least 0 | setup passes, hold -110.8 ps at SS_shift (3,359 endpoints), -82.9 ps at TT_shift, -69.5 ps at FF_shift (r23, before the constraints of this tree; r20: -114.3 ps at SS_shift); r24's routed ECO result: every shift side +4.7 ps or more but u_ch0's PHY inputs, -0.3 ps at FF (flow's reading, no sign-off) | sign-off `slack`, `runs/r24_top_shift.rst` |
-| Top hold buffers | about 2,000 | 7,590 with the ECO's delay cells (r23, as r20; r18: 5,876) | `scripts/hold_buffer_table.tcl` |
+| Top setup WNS, SS, functional modes | at least 0 | +0.3 ps (r23; r20: -11.1 ps on 2 endpoints), TT and FF pass; r24: +3.3 ps | sign-off `slack` |
+| Top hold WNS, functional modes | at least 0 | passes at every corner, +5.0 ps at FF (r23; r16: -9.0 ps); r24: -2.6 ps at FF on 3 endpoints, `u_regs.wdata_q` | sign-off `slack` |
+| Top scan_shift | at least 0 | setup passes; hold -110.8 ps at SS_shift (3,359 endpoints), -82.9 ps at TT_shift, -69.5 ps at FF_shift (r23, before the constraints of this tree; r20: -114.3 ps at SS_shift); r24, with them: hold passes at SS_shift and TT_shift, -7.6 ps at FF_shift on 51 PHY inputs of u_ch0, whose budget sign-off counts from the top's registers | sign-off `slack`, `runs/r24_top_shift.rst` |
+| Top hold buffers | about 2,000 | 7,590 with the ECO's delay cells (r23, as r20; r18: 5,876); r24: 7,499 | `scripts/hold_buffer_table.tcl` |
 | Top signal slew | at most 320 ps | passes in every mode and corner (r23; r20: 382.7 ps on 5 pins) | sign-off `electrical` |
-| Top CORE_CLK port-register skew | at most 41.7 ps | 46.8 ps at FF (17 of 1,149), SS passes (r23; r20: 47.2 ps; r16: 50.2 ps at SS, 69.6 ps at FF) | sign-off `clocks` |
+| Top CORE_CLK port-register skew | at most 41.7 ps | 46.8 ps at FF (17 of 1,149), SS passes (r23; r20: 47.2 ps; r16: 50.2 ps at SS, 69.6 ps at FF); r24: 69.0 ps at FF, 41.8 ps at SS | sign-off `clocks` |
 | Top IR drop | at most 2% | 1.09% (VDD), 1.06% (VSS) (r23) | sign-off `ir` |
 | Top DRC and LVS | no violation | pass (r23) | sign-off `drc`, `lvs` |
 | Word-clock insertion and skew through the hierarchy, SS | under 420 ps and 80 ps | 401.4 ps and 47.9 ps (r23 with r19) | `scripts/flat_timing.sh` |
-| Core-clock insertion and skew through the hierarchy, SS | under 600 ps and 100 ps | 645.6 ps and 153.1 ps (r23 with r19, as r20; r16: 697.3 and 189.0 ps); 420.3 ps and 87.7 ps at FF | `scripts/flat_timing.sh` |
-| Flat setup and hold, functional modes | at least 0 | setup +0.2 ps at SS, hold +6.1 ps at FF (r23 with r19; r20: -26.5 ps and +6.1 ps) | `scripts/flat_timing.sh` |
-| SLVT share | at most 25% | 0.31% (partition, r19), 9.56% (top, r23) | `scripts/layout_metrics.tcl` |
+| Core-clock insertion and skew through the hierarchy, SS | under 600 ps and 100 ps | 645.6 ps and 153.1 ps (r23 with r19, as r20; r16: 697.3 and 189.0 ps); 420.3 ps and 87.7 ps at FF; r24: 648.0 ps and 151.1 ps (FF: 441.4 ps and 105.0 ps) | `scripts/flat_timing.sh` |
+| Flat setup and hold, functional modes | at least 0 | setup +0.2 ps at SS, hold +6.1 ps at FF (r23 with r19; r20: -26.5 ps and +6.1 ps); r24: setup -4.0 ps at SS on 7 port paths, hold +2.5 ps | `scripts/flat_timing.sh` |
+| SLVT share | at most 25% | 0.31% (partition, r19), 9.56% (top, r23; r24: 9.61%) | `scripts/layout_metrics.tcl` |
 | Scan chains shifted on the final netlists | every chain | 8 of 8 (partition, r19), 36 of 36 (top, r23) | `scripts/scan_shift_sim.sh` |
 | SRAM clock pins behind a clock gate | all 10 | 10 (r23) | `scripts/sram_clock_gates.tcl` |
 
@@ -148,21 +150,31 @@ Open:
   single registers off the leaf fails on the leaf's own scan hops, and
   moving the whole leaf onto a balancing-chain tap was predicted at
   +25.1 ps at SS and +22.6 ps at FF, but is not in the flow.
-- Top r24: the fix round stops on the rebuilt ECO result (GRT-0703 in
-  repair with incremental global routing open, unrouted nets after the
-  routing session, a crash in the global router's callback); the ECO
-  result's extraction shows eight long-wire buffers off the nets that
-  their wires reach. Its ECO reading has setup -17.2 ps at SS and hold
-  -2.8 ps at FF on `u_regs.wdata_q`, which sits on the late leaf above.
+- Top r24 (`runs/r24_top_shift.rst`): scan_shift hold -7.6 ps at FF_shift
+  on u_ch0's PHY inputs, whose budget sign-off counts from the top's own
+  registers and the specification from the partition's; the functional
+  hold -2.6 ps at FF on `u_regs.wdata_q` and the CORE_CLK port registers
+  at 69.0 ps from their mean at FF, both from the late west-column leaf,
+  which r24's routing made later than r23's. Moving that whole leaf was
+  weighed again on r24 and no candidate fits: every move that brings it
+  within 30 ps takes more setup at SS than its input paths hold, because
+  those paths carry the hold buffers placed for the late leaf.
+  `constrained` fails on 54 register-port inputs, whose only loads in
+  shift are the D pins that the shift exception covers (a `tool:` row,
+  with `scripts/scan_enable_check.py` standing in). Flat timing reads
+  setup -4.0 ps at SS on 7 port paths and, in shift, -57.3 ps at SS on
+  three `scan_in` ports into top chains, which sign-off passes.
 - Core-clock insertion and skew through the hierarchy (r23: 645.6 ps and
-  153.1 ps at SS against 600 ps and 100 ps). The partition's share meets
+  153.1 ps at SS against 600 ps and 100 ps; r24: 648.0 ps and 151.1 ps,
+  and 105.0 ps of skew at FF). The partition's share meets
   its budget (295.2 ps from its pin on r19). The top's balancing stage
   raises every leaf to the latest with chains of buffers below the common
   part of the tree, and those chains are not common to launch and capture.
 - Sign-off cannot judge the PHY and partition scan budgets at the top, which
   count from registers inside the partitions (a `tool:` row in
   `signoff/pending`); flat timing stands in. Flat setup and hold pass on r23
-  (+0.2 ps at SS, +6.1 ps at FF), flat scan_shift hold is -233.9 ps at SS.
+  (+0.2 ps at SS, +6.1 ps at FF), flat scan_shift hold is -233.9 ps at SS
+  there; on r24 they read as in the item above.
 - The partition is above its 52,000-cell ceiling (62,599 routed cells on
   r19).
 - Idle power: 9.67% of full load against 15% (top r23 with partition r19,
