@@ -43,7 +43,7 @@ by `make`. The partition's whole `signoff run --record` gives SIGNOFF PASS
 PASS (28 checks). It meets the word-clock, utilization, hold-buffer and
 timing targets and misses the rate-mux pulse in STA by 1.6 ps. The top's
 build r23 (`runs/r23_top_fix.rst`) is r20's layout with the fix round of
-the flow at the head of this tree. Its whole `signoff run --record` had reported every check but `routing` and `goals` when this tree was committed, with `slack` (scan_shift hold), `clocks` (CORE_CLK port-register skew at FF) and the `tool:` row of `sdc` open and every other check passed. Setup and hold in the functional modes and the slew limit now pass. The run had not yet written its verdict or its record. Every item found failing
+the release commit. Its whole `signoff run --record` had reported every check but `routing` and `goals` when the release was committed, with `slack` (scan_shift hold), `clocks` (CORE_CLK port-register skew at FF) and the `tool:` row of `sdc` open and every other check passed. Setup and hold in the functional modes and the slew limit now pass. The run had not yet written its verdict or its record. Every item found failing
 stands in `signoff/pending` with its figure.
 
 Since the release the top's `scan_shift` constraints take the hold check
@@ -100,7 +100,10 @@ Build r19 is the partition flow of commit 3e24296 on the RTL of commit
 924a25b, unchanged since, rebuilt at the commit that records it. Build r23
 is the top flow and RTL of the release commit: r20's stages up to the ECO,
 whose inputs are unchanged, then the fix round. Every r23 figure is timed by
-that commit's sign-off configuration.
+that commit's sign-off configuration. Build r24 is the top flow of commit
+2573314 from the scan-clock balancing stage on, on r20's stages up to the
+tree, and its figures come from the sign-off configuration of commit
+4907eed.
 
 Against r20, r23 adds a fix round after the ECO (`flow/top/eco_fix.tcl`).
 It puts a repeater in the middle of each long scan feed along the port band,
