@@ -254,7 +254,10 @@ open on their pending rows. It wrote r24's figures to ``runs/signoff.csv``.
 
 The slack row for the functional hold at FF and the ``constrained`` row
 were added to ``signoff/pending`` after this run had read those checks, so
-the run reports them as failed rather than open.
+the run reports them as failed rather than open. A partial run with those
+rows (``--only slack,constrained,clocks`` at commit 5bc3dec, same layout)
+read ``slack`` as OPEN, 57 of 60 items, the same three misses; it was
+stopped before it had read ``constrained`` and ``clocks``.
 
 Scan shift. The hold miss of every earlier build, functional D inputs of
 scan flops with scan_en at 1, is gone: the exception takes it off, and the
