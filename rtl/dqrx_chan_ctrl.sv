@@ -177,8 +177,10 @@ module dqrx_chan_ctrl #(
 
   // Accept a request once the previous acknowledge has dropped.
   // Both handshake halves are reset by either reset, so no stale level survives.
+  // take comes from registers alone: it opens the gate of sts_rdata, which the
+  // flush does not reset, and the flush asserts at any moment of the cycle.
   assign accept = ctl_req & ~req_level & ~ack_seen & core_flush_n;
-  assign take = req_level & ack_seen & core_flush_n;
+  assign take = req_level & ack_seen;
 
   always_ff @(posedge core) begin
     if (!core_flush_n) begin
@@ -244,9 +246,13 @@ module dqrx_chan_ctrl #(
     .q(req_seen)
   );
 
-  // Copy the request, decode its address, then perform it
+  // Copy the request, decode its address, then perform it. write comes from
+  // registers alone: it opens the gates of OVERRIDE, OVERRIDE_EN and GAIN and
+  // drives the strobes, which the flush does not reset, and the flush asserts
+  // at any moment of the cycle. access is cleared by the flush at the next
+  // edge, so a write in flight is performed whole or dropped.
   assign capture = req_seen & ~ack_level & ~pending & ~access & wclk_flush_n;
-  assign write = access & acc_we & wclk_flush_n;
+  assign write = access & acc_we;
 
   always_ff @(posedge wclk) begin
     if (!wclk_flush_n) begin
@@ -410,19 +416,17 @@ module dqrx_chan_ctrl #(
     end
   end
 
+  // The read data has no reset, so that a flush never changes it while the
+  // core side may take it; sts_rdata loads it only behind an access.
   dqrx_icg u_icg_rdata (
     .clk(wclk),
-    .en(access | ~wclk_flush_n),
+    .en(access),
     .test_en(test_en),
     .gclk(rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!wclk_flush_n) begin
-      rdata <= '0;
-    end else begin
-      rdata <= read_value;
-    end
+    rdata <= read_value;
   end
 
 endmodule
