@@ -77,26 +77,34 @@ scan-sim-top: final-top final-channel
 	scripts/scan_shift_sim.sh top $(TOP_DIR)/6_final.v $(CHANNEL_DIR)/6_final.v
 
 # Figures that sign-off does not judge: utilization, threshold mix, clock
-# insertion and skew, the rate-mux pulse, the SRAM clock gates, flat timing
+# insertion and skew, the rate-mux pulse, the SRAM clock gates, flat timing.
+# Each script exits non-zero on a miss. Every script of a level runs before
+# the target fails, so that one miss hides no other.
 own-checks-channel: final-channel
 	@mkdir -p $(BUILD)/own
+	status=0; \
 	METRICS_DB=$(CHANNEL_DIR)/6_final.odb METRICS_LEVEL=channel METRICS_OUT=$(BUILD)/own/channel_metrics.txt \
-	  openroad -no_init -no_splash -exit scripts/layout_metrics.tcl
+	  openroad -no_init -no_splash -exit scripts/layout_metrics.tcl || status=1; \
 	for corner in SS FF; do \
 	  CLOCK_DB=$(CHANNEL_DIR)/6_final.odb CLOCK_SPEF=$(CHANNEL_DIR)/6_final.spef CLOCK_CORNER=$$corner \
 	    CLOCK_OUT=$(BUILD)/own/clock_tree_high_rate_$$corner.txt \
-	    openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl || exit 1; \
+	    openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl || status=1; \
 	  PULSE_DIR=$(CHANNEL_DIR) PULSE_CORNER=$$corner PULSE_MODE=high_rate \
-	    openroad -no_init -no_splash -exit scripts/rate_mux_pulse.tcl || exit 1; \
-	done
+	    openroad -no_init -no_splash -exit scripts/rate_mux_pulse.tcl || status=1; \
+	done; \
+	exit $$status
 
 own-checks-top: final-top final-channel abstract-channel
 	@mkdir -p $(BUILD)/own
+	status=0; \
 	METRICS_DB=$(TOP_DIR)/6_final.odb METRICS_LEVEL=top METRICS_OUT=$(BUILD)/own/top_metrics.txt \
-	  openroad -no_init -no_splash -exit scripts/layout_metrics.tcl
+	  METRICS_CHANNEL_LEF=$(CHANNEL_DIR)/dqrx_channel.lef \
+	  openroad -no_init -no_splash -exit scripts/layout_metrics.tcl || status=1; \
 	GATES_DB=$(TOP_DIR)/6_final.odb GATES_CHANNEL_LEF=$(CHANNEL_DIR)/dqrx_channel.lef \
-	  openroad -no_init -no_splash -exit scripts/sram_clock_gates.tcl
-	scripts/flat_timing.sh
+	  openroad -no_init -no_splash -exit scripts/sram_clock_gates.tcl || status=1; \
+	FLAT_ROOT=$(BUILD)/flat_timing FLAT_TOP_DIR=$(TOP_DIR) FLAT_CHANNEL_DIR=$(CHANNEL_DIR) \
+	  scripts/flat_timing.sh || status=1; \
+	exit $$status
 
 # Idle cell power against full load, from the bench's windows on the final netlists
 .PHONY: idle-power
@@ -116,16 +124,21 @@ phy-views: final-top abstract-channel
 	phy/make_phy_views.py --channel-views $(CHANNEL_DIR) --top-def $(TOP_DIR)/6_final.def
 
 phy-timing: final-top abstract-channel
+	status=0; \
 	for mode in high_rate low_rate; do for corner in SS FF; do \
 	  PHY_MODE=$$mode PHY_CORNER=$$corner PHY_TOP_DIR=$(TOP_DIR) PHY_CHANNEL_DIR=$(CHANNEL_DIR) \
 	    PHY_OUT=$(BUILD)/phy_timing/$${mode}_$$corner \
-	    sta -no_init -no_splash -threads 1 -exit scripts/phy_timing.tcl || exit 1; done; done
+	    sta -no_init -no_splash -threads 1 -exit scripts/phy_timing.tcl || status=1; done; done; \
+	exit $$status
 
-# Every level from a clean checkout to GDS, then sign-off and the own checks
+# Every level from a clean checkout to GDS, then sign-off and the own checks.
+# A miss stops make, so `make -k signoff` runs every check past the first.
+.PHONY: own-checks-channel own-checks-top signoff-channel signoff-top signoff
 signoff-channel: gds-channel abstract-channel
 	signoff run signoff/dqrx_channel.toml -j $(SIGNOFF_JOBS)
 
 signoff-top: gds-top signoff-channel shift-views-channel
 	signoff run signoff/dqrx_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: four-state scan-sim-channel own-checks-channel scan-sim-top scan-enable-top own-checks-top signoff-channel signoff-top
+signoff: four-state scan-sim-channel own-checks-channel check-floorplan-channel scan-sim-top scan-enable-top \
+  own-checks-top check-floorplan-top rate-switch-sim idle-power phy-timing views signoff-channel signoff-top

@@ -29,23 +29,27 @@ puts "checking $::env(CHECK_DB) against $::env(CHECK_TARGETS)"
 set core [$block getCoreArea]
 set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
+
+# Count standard cells and macros against the core, as the specification
+# does, and leave taps and fill out
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isCore]} {
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  if {[$master isCore] || [$master isBlock]} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
   }
 }
 set utilization_now [expr {$cell_area / ($core_width * $core_height)}]
-verdict utilization_setting [expr {abs($utilization - $target_utilization) < 1e-6}] \
-  "flow sizes the core for $utilization, target $target_utilization"
-verdict utilization [expr {$utilization_now <= $target_utilization + $utilization_above \
-  && $utilization_now >= $target_utilization - $utilization_below}] \
-  [format "placed %.3f, allowed %.2f to %.2f" $utilization_now \
-    [expr {$target_utilization - $utilization_below}] [expr {$target_utilization + $utilization_above}]]
+verdict utilization_setting [expr {$utilization <= $target_utilization}] \
+  "flow sizes the core for $utilization, target at most $target_utilization"
+verdict utilization [expr {$utilization_now <= $target_utilization && $utilization_now >= $utilization_floor}] \
+  [format "placed %.3f, target at most %.2f, floor %.2f" $utilization_now $target_utilization $utilization_floor]
 set aspect [expr {$core_width / $core_height}]
 verdict aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] \
-  [format "core %.2f x %.2f um, %.3f:1, target %.1f:1 with the long edge south" $core_width $core_height $aspect $target_aspect]
+  [format "core %.2f x %.2f um, %.3f:1, target %.2f:1 with the long edge south" $core_width $core_height $aspect $target_aspect]
 
 # Pin sides and layers
 set die [$block getDieArea]
@@ -91,7 +95,7 @@ foreach name [lsort [array names place]] {
   if {$expected ne $side} {
     lappend misplaced "$name on $side, expected [expr {$expected eq "" ? "no side" : $expected}]"
   }
-  if {$layer ni [dict get $side_layers $side]} {
+  if {![dict exists $side_layers $side] || $layer ni [dict get $side_layers $side]} {
     lappend wrong_layer "$name on $layer"
   }
 }
@@ -285,7 +289,7 @@ proc reaches_port {net port} {
 }
 
 set chained 0
-for {set chain 0} {$chain < $chains} {incr chain} {
+foreach chain $chain_ports expected $chain_domains {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   if {$in_port eq "NULL"} {
     verdict chain_$chain 0 "no scan_in\[$chain\] port"
@@ -301,7 +305,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set last $inst
     set inst [next_scan_flop [[$inst findITerm QN] getNet]]
   }
-  set expected [lindex $chain_domains $chain]
   set ends [expr {$last ne "" && [reaches_port [[$last findITerm QN] getNet] "scan_out\[$chain\]"]}]
   set single [expr {[dict size $domains] == 1 && [dict exists $domains $expected]}]
   set safe_end [expr {$last ne "" && ![regexp $synchronizer_first_stage [$last getName]]}]
@@ -310,7 +313,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr chained $length
 }
 verdict chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
-verdict chain_setting [expr {$chain_count == $chains}] "flow stitches $chain_count chains, target $chains"
+verdict chain_setting [expr {$chain_count == [llength $chain_ports]}] \
+  "flow stitches $chain_count chains, target [llength $chain_ports] on scan_in\[[join $chain_ports ,]\]"
 
 # Routing layers: no signal pin, supply pin or grid shape above the top layer
 set tech [[ord::get_db] getTech]
@@ -349,8 +353,8 @@ foreach name {VDD VSS} {
     }
   }
 }
-verdict routing_setting [expr {$top_routing_layer eq $top_layer}] \
-  "flow routes to $top_routing_layer, target $top_layer"
+verdict routing_setting [expr {[[$tech findLayer $top_routing_layer] getRoutingLevel] <= $top_level}] \
+  "flow routes to $top_routing_layer, target at most $top_layer"
 verdict routing_layers [expr {[llength $too_high] == 0}] \
   "[llength $too_high] shapes above $top_layer [lrange $too_high 0 2]"
 set supply_layers [lsort -unique $supply_pin_layers]

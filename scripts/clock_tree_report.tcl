@@ -16,9 +16,9 @@ set spef [setting CLOCK_SPEF build/dqrx_channel/6_final.spef]
 set corner [setting CLOCK_CORNER SS]
 set mode [setting CLOCK_MODE high_rate]
 set out [setting CLOCK_OUT build/metrics/clock_tree_${mode}_$corner.txt]
-set strict [expr {[setting CLOCK_STRICT 0] eq "1"}]
-set word_insertion_limit [setting CLOCK_WORD_INSERTION_LIMIT 420]
-set word_skew_limit [setting CLOCK_WORD_SKEW_LIMIT 80]
+set limits [dict create word_insertion [setting CLOCK_WORD_INSERTION_LIMIT 410] \
+  word_skew [setting CLOCK_WORD_SKEW_LIMIT 80] core_insertion [setting CLOCK_CORE_INSERTION_LIMIT 330] \
+  core_skew [setting CLOCK_CORE_SKEW_LIMIT 50]]
 set port_levels [setting CLOCK_PORT_LEVELS 40]
 if {$corner ni {SS FF}} {
   give_up "CLOCK_CORNER is '$corner', expected SS or FF"
@@ -276,8 +276,8 @@ foreach clock $clocks {
   }
 }
 
-# Judge the word clock at the corner of record. The limits count from the
-# top's clock port, so the partition alone must come in below them.
+# Judge the partition's shares of the clock limits at the corner of record,
+# from its clock pins to its registers
 set misses 0
 proc judge {name clock value limit} {
   global misses
@@ -288,16 +288,18 @@ proc judge {name clock value limit} {
   record [format "%s %s %s %.1f ps, limit under %s ps" $verdict $name $clock $value $limit]
 }
 if {$mode eq "scan_shift" || $corner ne "SS"} {
-  puts "clock tree report: the word-clock limits hold at SS in the functional modes and are not judged here"
+  puts "clock tree report: the clock limits hold at SS in the functional modes and are not judged here"
 } else {
   set word [expr {$mode eq "high_rate" ? "WCLK_F" : "WCLK_H"}]
-  if {![dict exists $judged $word]} {
-    record "MISS word_clock $word reaches no register behind the rate mux"
-    incr misses
-  } else {
-    lassign [dict get $judged $word] count early_min late_min late_max mean skew around
-    judge word_clock_insertion $word $late_max $word_insertion_limit
-    judge word_clock_skew $word $skew $word_skew_limit
+  foreach {kind clock} [list word $word core CORE_CLK] {
+    if {![dict exists $judged $clock]} {
+      record "MISS ${kind}_clock $clock reaches no register behind its mux"
+      incr misses
+      continue
+    }
+    lassign [dict get $judged $clock] count early_min late_min late_max mean skew around
+    judge ${kind}_clock_insertion $clock $late_max [dict get $limits ${kind}_insertion]
+    judge ${kind}_clock_skew $clock $skew [dict get $limits ${kind}_skew]
   }
 }
 record misses $misses
@@ -308,7 +310,7 @@ puts $file [join $lines "\n"]
 close $file
 puts "clock tree report: wrote $out"
 puts "CLOCK TREE: $misses miss(es)"
-if {$strict && $misses} {
+if {$misses} {
   exit 2
 }
 exit 0

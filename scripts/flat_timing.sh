@@ -44,6 +44,7 @@ wait
 # Gather the summary table
 summary=$root/summary.txt
 failed=0
+missed=0
 {
   printf "%-10s %-6s %4s %7s %10s %12s %6s %10s %12s %6s %9s %8s %9s %8s %6s\n" \
     mode corner exit time_s setup_wns setup_tns ends hold_wns hold_tns ends word_ins word_skw core_ins core_skw misses
@@ -53,7 +54,9 @@ failed=0
     out=$root/${mode}_$corner
     rc=$(cat "$out/rc" 2> /dev/null || echo none)
     elapsed=$(tail -1 "$out/elapsed" 2> /dev/null || echo -)
-    if [ "$rc" != 0 ] && [ "$rc" != 2 ]; then
+    if [ "$rc" = 2 ]; then
+      missed=1
+    elif [ "$rc" != 0 ]; then
       failed=1
     fi
 
@@ -103,5 +106,12 @@ cat "$summary"
 
 if [ "$failed" != 0 ]; then
   echo "flat timing: at least one run could not measure, see its run.log"
+fi
+if [ "$missed" != 0 ]; then
+  echo "flat timing: at least one run missed a limit, see the MISS lines above"
+fi
+if [ "$failed" != 0 ] || [ "$missed" != 0 ]; then
+  echo "FLAT TIMING FAIL"
   exit 1
 fi
+echo "FLAT TIMING PASS"

@@ -36,7 +36,6 @@ set channel_dir [setting FLAT_CHANNEL_DIR build/dqrx_channel]
 set sdc_dir [setting FLAT_SDC_DIR constraints/dqrx_top]
 set channel_sdc_dir [setting FLAT_CHANNEL_SDC_DIR constraints/dqrx_channel]
 set out_dir [setting FLAT_OUT build/flat_timing/${mode}_$corner]
-set strict [expr {[setting FLAT_STRICT 0] eq "1"}]
 set channels {0 1 2 3}
 set sram_masters {fakeram7_64x256 fakeram7_128x64 fakeram_256x64}
 set limits [dict create word_insertion [setting FLAT_WORD_INSERTION_LIMIT 420] \
@@ -329,6 +328,17 @@ proc clock_split {path check} {
     {*}$cells {*}$latency]
 }
 
+# Count the misses of every judged figure
+set misses 0
+proc verdict {line} {
+  global misses figures
+  if {[string match MISS* $line]} {
+    incr misses
+  }
+  note $line
+  puts $figures $line
+}
+
 # Report slack per capture clock
 proc value_of {dictionary key default} {
   if {[dict exists $dictionary $key]} {
@@ -388,6 +398,18 @@ foreach {check delay} {setup max hold min} {
     figure ${check}_tns_ps $clock [format %.1f [value_of $tns $clock 0.0]]
   }
   figure ${check}_violating_endpoints $violations
+
+  # Judge the WNS of every capture clock in every mode and corner. Scan shift
+  # is judged as well, because the block must time in all three modes.
+  if {![dict size $worst]} {
+    give_up "no $check path is timed in $mode at $corner"
+  }
+  foreach clock [lsort [dict keys $worst]] {
+    set wns [dict get $worst $clock]
+    verdict [format "%s %s_wns %s %.1f ps, limit at least 0 ps" [expr {$wns >= 0 ? "PASS" : "MISS"}] \
+      $check $clock $wns]
+  }
+
   # Report the clocks without a common period once only.
   suppress_msg 1010
   dict for {pair number} $pairs {
@@ -497,16 +519,7 @@ figure unclocked_registers [tcl::mathop::+ 0 {*}[dict values $unclocked]]
 figure sram_clock_pins_not_counted $macro_pins
 
 # Judge the clock limits at the corner of record
-set misses 0
 set judging [expr {$mode ne "scan_shift" && $corner eq "SS"}]
-proc verdict {line} {
-  global misses figures
-  if {[string match MISS* $line]} {
-    incr misses
-  }
-  note $line
-  puts $figures $line
-}
 proc judge {name clock value limit} {
   global judging
   figure ${name}_ps $clock [format %.1f $value]
@@ -547,7 +560,7 @@ progress "wrote $out_dir/worst_paths.rpt"
 close $figures
 note "FLAT TIMING: $misses miss(es)"
 close $report
-if {$strict && $misses} {
+if {$misses} {
   exit 2
 }
 exit 0

@@ -223,8 +223,15 @@ grep -E "^(idle_power|FIGURE|  )" "$out/power.log"
 [ $status -eq 0 ] || fail "the power run exited with $status, see $out/power.log"
 ratio=$(awk '$1 == "FIGURE" && $2 == "idle_power_pct" { print $3 }' "$out/power.log")
 [[ $ratio =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no idle_power_pct in $out/power.log"
-if awk -v r="$ratio" -v l=$limit_pct 'BEGIN { exit !(r > l) }'; then
-  echo "IDLE POWER FAIL ($ratio% of full load, limit $limit_pct%, $(( $(date +%s) - started )) s)"
+over=$(sed -n 's/^idle_power: groups over their budget: //p' "$out/power.log")
+[ -n "$over" ] || fail "no group verdict in $out/power.log"
+
+# Judge the whole ratio and every group's share of the budget
+miss=""
+awk -v r="$ratio" -v l=$limit_pct 'BEGIN { exit !(r > l) }' && miss="$ratio% of full load, limit $limit_pct%"
+[ "$over" = none ] || miss="${miss:+$miss, }groups over their budget: $over"
+if [ -n "$miss" ]; then
+  echo "IDLE POWER FAIL ($miss, $(( $(date +%s) - started )) s)"
   exit 1
 fi
-echo "IDLE POWER PASS ($ratio% of full load, limit $limit_pct%, $(( $(date +%s) - started )) s)"
+echo "IDLE POWER PASS ($ratio% of full load, limit $limit_pct%, every group within its budget, $(( $(date +%s) - started )) s)"

@@ -14,7 +14,6 @@ set level $::env(METRICS_LEVEL)
 if {$level ni {channel top}} {
   give_up "METRICS_LEVEL is '$level', expected channel or top"
 }
-set strict [expr {[info exists ::env(METRICS_STRICT)] && $::env(METRICS_STRICT) eq "1"}]
 
 # Set the level's limits, with overrides for trials
 set limits [dict create utilization [expr {$level eq "channel" ? 0.58 : 0.52}] slvt_share 0.25]
@@ -248,7 +247,7 @@ close $file
 puts "layout metrics: wrote $::env(METRICS_OUT)"
 puts [join $verdicts "\n"]
 puts "LAYOUT METRICS: $misses miss(es)"
-if {$strict && $misses > 0} {
+if {$misses > 0} {
   exit 2
 }
 exit 0

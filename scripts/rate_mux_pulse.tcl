@@ -28,6 +28,10 @@ read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
 read_mode_sdc $mode
 
+# Update timing here, because reading a pin's arrival before the timing graph
+# exists crashes the timer. The partition's constraints happen to build it.
+sta::worst_slack_cmd max
+
 # Compare the high phase at each stage of the mux with the port's. A stage
 # that delays a rising edge more than a falling one shortens it by the
 # difference.
@@ -84,3 +88,7 @@ foreach stage {u_clkroot/u_rate_out/u_nand/Y u_clkroot/u_test_w/u_nand/Y} {
 puts [format "FIGURE rate_mux_low_phase_%s_%s_ps %.2f" $mode $corner $low_phase]
 puts [format "rate mux pulse: low phase %.2f ps against %.1f ps, %s" $low_phase $pulse_bound \
   [expr {$low_phase >= $pulse_bound ? "met" : "MISSED"}]]
+if {$low_phase < $pulse_bound} {
+  exit 2
+}
+exit 0

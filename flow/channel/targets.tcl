@@ -4,8 +4,10 @@ set settings_file flow/channel/settings.tcl
 
 # Core
 set target_utilization 0.58
-set utilization_above 0.02
-set utilization_below 0.12
+# Floor on the placed utilization, which catches a core sized far too large.
+# It sits well below the target, because placement comes before the clock
+# trees and hold buffers.
+set utilization_floor 0.46
 set target_aspect 2.0
 set aspect_tolerance 0.02
 
@@ -37,7 +39,7 @@ set macro_count 0
 set macro_orientations {R0 MY}
 
 # Scan
-set chains 8
+set chain_ports {0 1 2 3 4 5 6 7}
 set chain_domains {word word word word word word word core}
 set word_clock_root u_clkroot/u_test_w/u_nand
 set core_clock_root u_clkroot/u_test_c/u_nand

@@ -5,8 +5,10 @@ set liberty_corner SS
 
 # Core, macros included in the utilization
 set target_utilization 0.52
-set utilization_above 0.02
-set utilization_below 0.12
+# Floor on the placed utilization, which catches a core sized far too large.
+# It sits well below the target, because placement comes before the clock
+# trees and hold buffers.
+set utilization_floor 0.40
 set target_aspect 3.84
 set aspect_tolerance 0.05
 
@@ -32,8 +34,9 @@ set fences {port_band {^band_}}
 set macro_count 14
 set macro_orientations {R0 MY}
 
-# Scan: the top's own chains on the core clock root
-set chains 4
+# Scan: the top's own chains, on ports 32 to 35 after the partitions', on the
+# core clock root
+set chain_ports {32 33 34 35}
 set chain_domains {core core core core}
 set word_clock_root {}
 set core_clock_root u_core_nand_out.u_nand

@@ -198,21 +198,29 @@ Python 3 with pytest. CI installs pytest itself.
 
 The sign-off command does not judge a few targets of the specification, so
 own scripts stand in for them: `scripts/layout_metrics.tcl` (utilization
-against 58% and 52%, SLVT share), `scripts/clock_tree_report.tcl` (word-clock
-insertion and skew), `scripts/flat_timing.sh` (flat timing of the top with
-each partition's netlist and parasitics, and clock insertion through the
-hierarchy), `scripts/rate_mux_pulse.tcl` (pulse at the rate-mux output),
+against 58% and 52%, SLVT share), `scripts/clock_tree_report.tcl` (the
+partition's shares of word-clock and core-clock insertion and skew),
+`scripts/flat_timing.sh` (flat setup and hold of the top with each
+partition's netlist and parasitics in all three modes, and clock insertion
+and skew through the hierarchy), `scripts/rate_mux_pulse.tcl` (pulse at the
+rate-mux output),
 `scripts/sram_clock_gates.tcl` (a clock gate in front of every SRAM),
 `scripts/four_state_sim.sh` (no control output unknown after reset),
 `scripts/scan_shift_sim.sh` (shift through every chain of the final netlist),
 `scripts/scan_enable_check.py` (every scan flop takes SE from `scan_en`
 through buffers alone, the premise of the shift constraints' exception on
 D; `make scan-enable-top`),
+`scripts/check_floorplan.tcl` (floorplan and scan targets on the placed
+design),
 `scripts/hold_buffer_table.tcl` (hold buffers by launch and capture group),
 `scripts/phy_timing.tcl` (the top timed with the PHY views attached),
 `scripts/rate_switch_sim.sh` (50 rate switches on the final netlists with
-SDF delays), `scripts/idle_power.sh` (idle against full-load cell power)
+SDF delays), `scripts/idle_power.sh` (idle against full-load cell power, in
+total and by group)
 and `scripts/check_views.sh` (every hand-off view present).
+Each of them but the hold-buffer table, which only tabulates, exits
+non-zero on a miss and runs in `make signoff`. Make stops at the first
+miss, so `make -k signoff` shows every miss of a run.
 A miss of one of them stands in `signoff/pending` under a key without a
 colon.
 
