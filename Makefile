@@ -61,8 +61,21 @@ scan-enable-top: final-top final-channel abstract-channel
 	scripts/scan_enable_check.py --netlist $(TOP_DIR)/6_final.v $(SCAN_ENABLE_LIBS) $(CHANNEL_DIR)/dqrx_channel_SS.lib
 	scripts/scan_enable_check.py --netlist $(CHANNEL_DIR)/6_final.v --module dqrx_channel $(SCAN_ENABLE_LIBS)
 
+# Asynchronously asserted resets: a synchronizer output may reach the D pin or
+# clock-gate enable of a register, or an SRAM pin, only where that reset
+# clears the register. The check runs on the RTL of both levels, the top with
+# the partition as a black box, and on two cases, one of which it must fail.
+.PHONY: reset-reach
+reset-reach:
+	scripts/reset_reach_check.py tests/cases/reset_reach_good.json --work $(BUILD)/reset_reach/good
+	@if scripts/reset_reach_check.py tests/cases/reset_reach_bad.json --work $(BUILD)/reset_reach/bad; then \
+	  echo "reset-reach: the check passed a register whose gate the reset closes"; exit 1; \
+	else echo "reset-reach: the check failed the bad case, as it must"; fi
+	scripts/reset_reach_check.py dqrx_channel --work $(BUILD)/reset_reach/dqrx_channel
+	scripts/reset_reach_check.py dqrx_top --work $(BUILD)/reset_reach/dqrx_top
+
 # Everything that CI runs
-ci: test-model test-taps5 test-scan-enable bench-top bench-checks bench-channel coverage four-state early-channel \
+ci: test-model test-taps5 test-scan-enable reset-reach bench-top bench-checks bench-channel coverage four-state early-channel \
   check-floorplan-channel early-top
 
 # Hand-off views of both levels and the PHY, then the check for every required file
