@@ -141,7 +141,6 @@ module dqrx_rr (
 
   dqrx_bank_ram u_bank0 (
     .clk(clk),
-    .rst_n(rst_n),
     .test_en(test_en),
     .ce(ram_ce[0]),
     .we(write_ram[0]),
@@ -152,7 +151,6 @@ module dqrx_rr (
 
   dqrx_bank_ram u_bank1 (
     .clk(clk),
-    .rst_n(rst_n),
     .test_en(test_en),
     .ce(ram_ce[1]),
     .we(write_ram[1]),

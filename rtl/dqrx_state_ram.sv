@@ -2,7 +2,6 @@
 
 module dqrx_state_ram (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         test_en,
   input  logic         ce,
   input  logic         we,
@@ -11,19 +10,13 @@ module dqrx_state_ram (
   output logic [63:0]  rdata
 );
 
-  logic access;
-  logic gate_en;
   logic ram_clk;
 
-  // block every access while in reset
-  assign access = ce & rst_n;
-
-  // clock the macro only on an access or a reset edge
-  assign gate_en = ce | !rst_n;
-
+  // Clock the macro only on an access. ce comes from registers that the
+  // reset clears, so a reset never cuts an access short.
   dqrx_icg u_icg (
     .clk(clk),
-    .en(gate_en),
+    .en(ce),
     .test_en(test_en),
     .gclk(ram_clk)
   );
@@ -34,7 +27,7 @@ module dqrx_state_ram (
     .we_in(we),
     .wd_in(wdata),
     .clk(ram_clk),
-    .ce_in(access)
+    .ce_in(ce)
   );
 
 endmodule

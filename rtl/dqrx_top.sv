@@ -569,7 +569,6 @@ module dqrx_top (
   // state store and sweep log
   dqrx_state_ram u_state_ram (
     .clk(core_root),
-    .rst_n(rst_n),
     .test_en(test_en),
     .ce(store_ce),
     .we(store_we),
@@ -580,7 +579,6 @@ module dqrx_top (
 
   dqrx_log_ram u_log_ram (
     .clk(core_root),
-    .rst_n(rst_n),
     .test_en(test_en),
     .ce(log_ce),
     .we(log_we),
