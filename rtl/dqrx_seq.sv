@@ -84,9 +84,11 @@ module dqrx_seq #(
   localparam logic [63:0] CMD_WINDOW_CLOSE = 64'h08;
   localparam logic [63:0] CMD_INVALIDATE_SAVE = 64'h80;
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     S_IDLE,
     S_INIT,
+    S_RELOAD_ENABLE,
+    S_RELOAD_CLOSE,
     S_LIVE_READ,
     S_LIVE_DATA,
     S_BASE_READ,
@@ -110,6 +112,7 @@ module dqrx_seq #(
     S_COUNT_MULTIPLY,
     S_COUNT_COMPARE,
     S_COUNT_CHECK,
+    S_VERIFY,
     S_LOG,
     S_DISABLE_READ,
     S_DISABLE_WRITE,
@@ -342,9 +345,31 @@ module dqrx_seq #(
             rate_target <= rate_req;
             channel <= reload_channel;
             ctl_wclk_reset_clear[reload_channel] <= 1'b1;
+            data <= '0;
+            part_start <= 1'b1;
+            part_we <= 1'b1;
+            part_addr <= ADDR_OVERRIDE_EN;
+            state <= S_RELOAD_ENABLE;
+          end
+        end
+
+        // Drop the overrides and close the window before the reload. A core
+        // reset keeps them, and may have cut a sweep short.
+        S_RELOAD_ENABLE: begin
+          if (part_done) begin
+            data <= CMD_WINDOW_CLOSE;
+            part_start <= 1'b1;
+            part_we <= 1'b1;
+            part_addr <= ADDR_CMD;
+            state <= S_RELOAD_CLOSE;
+          end
+        end
+
+        S_RELOAD_CLOSE: begin
+          if (part_done) begin
             store_ce <= 1'b1;
             store_we <= 1'b0;
-            store_addr <= {reload_channel, 3'd0, rate_req, 1'b1};
+            store_addr <= {channel, 3'd0, rate_target, 1'b1};
             state <= S_LIVE_READ;
           end
         end
@@ -609,14 +634,36 @@ module dqrx_seq #(
           end
           if (pin == 3'd7) begin
             pin <= 3'd0;
-            log_ce <= 1'b1;
-            state <= S_LOG;
+            part_start <= 1'b1;
+            part_we <= 1'b0;
+            part_addr <= ADDR_OVERRIDE_EN;
+            state <= S_VERIFY;
           end else begin
             pin <= pin + 3'd1;
             part_start <= 1'b1;
             part_we <= 1'b0;
             part_addr <= ADDR_TRAIN + {3'd0, pin + 3'd1};
             state <= S_COUNT_READ;
+          end
+        end
+
+        // Stop the sweep without results once an override enable is gone. A
+        // word-clock reset clears them, and the steps after it would measure
+        // code 64.
+        S_VERIFY: begin
+          if (part_done) begin
+            if ((part_rdata & enable_mask) == enable_mask) begin
+              log_ce <= 1'b1;
+              state <= S_LOG;
+            end else begin
+              found <= 8'd0;
+              result <= '0;
+              write_baseline <= 1'b0;
+              data <= part_rdata & ~enable_mask;
+              part_start <= 1'b1;
+              part_we <= 1'b1;
+              state <= S_DISABLE_WRITE;
+            end
           end
         end
 
