@@ -153,5 +153,12 @@ signoff-channel: gds-channel abstract-channel
 signoff-top: gds-top signoff-channel shift-views-channel
 	signoff run signoff/dqrx_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: four-state scan-sim-channel own-checks-channel check-floorplan-channel scan-sim-top scan-enable-top \
+# Build the partition's views in a make of their own first, since the top
+# takes the stand-in when no abstract exists as make starts.
+signoff:
+	$(MAKE) gds-channel abstract-channel shift-views-channel
+	$(MAKE) signoff-levels
+
+.PHONY: signoff-levels
+signoff-levels: four-state scan-sim-channel own-checks-channel check-floorplan-channel scan-sim-top scan-enable-top \
   own-checks-top check-floorplan-top rate-switch-sim idle-power phy-timing views signoff-channel signoff-top
