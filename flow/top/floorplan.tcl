@@ -98,7 +98,10 @@ foreach n {0 1 2 3} {
 
 # Place each channel's banks above it, pins facing the read-return logic
 # between them
-set bank_y [snap [expr {$channel_y + $channel_height + $bank_channel}] $y_grid]
+set channel_top [expr {$channel_y + $channel_height}]
+set bank_y [expr {floor(($channel_top + $bank_channel) / $y_grid + 1e-6) * $y_grid}]
+if {$bank_y - $channel_top >= 12.0} { error "top: the banks would stand 12 um or more above the partitions" }
+puts [format "top: channel of %.2f um between the partitions and the banks" [expr {$bank_y - $channel_top}]]
 foreach n {0 1 2 3} {
   set centre [expr {$channel_x0 + $n * $channel_pitch + $channel_width / 2}]
   set left [snap [expr {$centre - $bank_gap / 2 - $bank_width}] $x_grid]

@@ -16,10 +16,9 @@ set east_margin 7.5
 set band_height 5.94
 # The channel between the partitions and the banks is the only run for
 # horizontal wires through the middle rows, since the partitions take every
-# layer up to M6. At 8 um, global route on build r14 detoured the reset and
-# read-data nets and read setup at -501.8 ps at SS against -5.5 ps on
-# placement parasitics.
-set bank_channel 20.0
+# layer up to M6. It must stay under 12 um. The banks' row snaps down, so
+# the channel comes out between 9.7 and 11.9 um.
+set bank_channel 11.9
 set bank_gap 40.0
 set north_strip 25.0
 
