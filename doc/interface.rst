@@ -197,7 +197,8 @@ Partition ports
      - out
      - 256
      - CORE_CLK
-     - atom, holds its value until the next atom
+     - atom, holds its value until the next atom or a word-clock or core
+       reset, which clears it
    * - ``atom_valid``
      - out
      - 1
@@ -237,7 +238,11 @@ Partition ports
      - out
      - 64
      - CORE_CLK
-     - read data, valid in the ``sts_ack`` cycle and held after it
+     - read data, valid in the ``sts_ack`` cycle and held after it until the
+       next acknowledge or a core reset, which clears it. A word-clock reset
+       that drops an access whose acknowledge is already on its way can load
+       ``sts_rdata`` with the read data of that access, without an
+       ``sts_ack``.
    * - ``sts_wclk_reset``
      - out
      - 1
@@ -474,7 +479,9 @@ Windows
    64-bit read and returns that half, so the two halves of a changing register
    (LIVE, ERRCNT, TRAIN) can come from different moments. Window reads and
    high-half writes wait for the sequencer, and those to STORE and LOG also
-   wait for the store init.
+   wait for the store init. LOG is read-only. A write to either half of LOG
+   is acknowledged at once and ignored, and leaves the staging register as it
+   was.
 
 Store and log entries
    The entry formats are in the specification, section State store and
@@ -647,6 +654,9 @@ resource, or says that the order is free.
      - The load wins, and the update of that cycle is discarded.
    * - FREEZE_SAVE and an accumulator update in one cycle
      - The order is free. SAVE holds the codes before or after that update.
+   * - Write of OVERRIDE_EN and an accumulator update of that code in one
+       cycle
+     - The order is free. The update of that cycle is applied or discarded.
    * - Register access in the first cycle after ``rst_core_n`` ends
      - The access waits until the internal reset has released and then
        completes. STORE and LOG accesses also wait for the store init
@@ -698,3 +708,8 @@ resource, or says that the order is free.
        partition's ``sts_wclk_reset`` is set
      - The order is free. The reload decision is registered, so a reload may
        start in the cycle after the write, while the write is acknowledged.
+   * - Write of AUTO_RELOAD that clears it while a reload runs
+     - Clearing AUTO_RELOAD does not stop a reload that has started. It runs
+       to its end, and ``sts_wclk_reset`` stays set if its clear pulse came
+       while the reset was still active. No second reload follows while
+       AUTO_RELOAD stays clear.

@@ -181,8 +181,8 @@ significant first. The decoder is the inverse.
 
 Of the 16,384 comparator patterns of a group, 2,048 decode without error, 139
 are out of range and 14,197 contain a bubble. A group counts at most once, so a
-pin records at most three code errors a word. ``ERRCNT[p]`` holds the count of
-pin p (32 bits, saturating).
+pin records at most three code errors a word. ``ERRCNT[p]`` counts the code
+errors of valid words of pin p (32 bits, saturating).
 
 Group g of pin p gives bits [11g+10:11g] of that pin's 33-bit word, and the
 partition word holds pin p at ``word[33p +: 33]``.
@@ -334,16 +334,27 @@ number of steps (at most 128) or before the first code above 127.
 
 1. Set the swept code's ``OVERRIDE_EN`` bit of all 8 pins (read, modify,
    write).
-2. For each step, write the swept field of ``OVERRIDE[p]`` of every pin, issue
-   WINDOW_OPEN, wait the window length of ``TRAIN_CFG1`` in core cycles, issue
-   WINDOW_CLOSE and read ``TRAIN[p]`` of every pin.
+2. For each step, write the swept field of ``OVERRIDE[p]`` of every pin (read,
+   modify, write, so the other fields keep their values), issue WINDOW_OPEN,
+   wait the window length of ``TRAIN_CFG1`` in core cycles, issue WINDOW_CLOSE
+   and read ``TRAIN[p]`` of every pin.
 3. Write log entry s and count it in ``LOG_COUNT``.
 4. For each pin, the first step with words > 0 and 2 x count >= 21 x words
    (more than half of the swept comparator's bits were 1) gives the pin's
    result code and sets its found bit.
-5. After the sweep, clear the ``OVERRIDE_EN`` bits that step 1 set.
+5. After the sweep, clear the swept code's ``OVERRIDE_EN`` bit of all 8 pins
+   (read, modify, write), including bits that were set before the sweep.
 6. If ``TRAIN_START`` bit 4 is set, for each found pin read the baseline entry
    of that pin at the current rate, replace the swept code field and set bit 63.
+
+After the ``TRAIN`` reads of each step the sequencer reads ``OVERRIDE_EN``. If
+the swept code's bit of any pin reads 0, the sweep stops. That step is not
+logged, and ``LOG_COUNT`` keeps the number of steps logged before it. Every
+found bit and ``RESULT`` field is cleared, the baseline is not written, and
+step 5 follows. A word-clock reset of the channel clears the enables, and
+because that reset comes from the PHY, software cannot keep it out of a sweep.
+Found bits and ``RESULT`` therefore come only from steps whose window ran with
+the step's code on the port.
 
 Log entry s holds, for pin p at [8p+7:8p], min(255, count >> scale), where
 count is the swept comparator's field of ``TRAIN[p]`` and scale is
@@ -391,8 +402,9 @@ Reload after a word-clock reset
 
 When a channel's ``sts_wclk_reset`` is set, ``AUTO_RELOAD`` is set, the store
 init is done and the sequencer is idle, the sequencer reloads that channel.
-It pulses ``ctl_wclk_reset_clear``, loads ``SHADOW`` as in step 1 of the switch
-for the requested rate, and issues LOAD_RELEASE. Nothing is saved, because
+It pulses ``ctl_wclk_reset_clear``, writes 0 to ``OVERRIDE_EN``, issues
+WINDOW_CLOSE, loads ``SHADOW`` as in step 1 of the switch for the requested
+rate, and issues LOAD_RELEASE. Nothing is saved, because
 ``SAVE`` is invalid after the reset (its codes read 0) and is never written
 to the store.
 Adaptation stays frozen until the reload.
@@ -400,7 +412,8 @@ Adaptation stays frozen until the reload.
 Note that a core reset also sets ``sts_wclk_reset`` of every channel and
 clears the store. With ``AUTO_RELOAD`` at its reset value every channel is then
 reloaded with codes of 64, so the adaptation state that the core reset kept is
-replaced. A core reset also returns ``RATE`` and every ``ctl_rate`` to 0, so a
+replaced, every override is dropped and a training window that the reset left
+open is closed. A core reset also returns ``RATE`` and every ``ctl_rate`` to 0, so a
 channel at the low rate moves to the high rate without the switch sequence.
 
 
@@ -444,8 +457,10 @@ Every control flop has a synchronous active-low reset. The wide data
 registers have none: the request pipeline's fields, the second read-data
 stage, and the holding, skid and output data registers of each read-return
 unit. Each of them is qualified by a valid or request bit that is reset, or
-is loaded from reset registers within two edges of a reset. In test mode the
-reset synchronizers pass their input through.
+is loaded from reset registers within two edges of a reset. The partition's
+word-clock read-data register has no reset either. It holds the read data of
+the last access, and ``sts_rdata`` loads it only behind an access. In test
+mode the reset synchronizers pass their input through.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -457,56 +472,83 @@ reset synchronizers pass their input through.
    * - ``rst_wclk_n<n>``
      - word-clock domain of channel n: ingress, decode and error counters,
        adaptation (frozen, accumulators at reset, save invalid, shadow 64),
-       training counters, partition registers, word-clock side of the
-       control crossing, FIFO write side
-     - flushes the FIFO read side and the gearbox, forces the rate mux to
-       WCLK_F while low, sets ``sts_wclk_reset``
+       training counters and window, partition registers, word-clock side of
+       the control crossing, FIFO write side
+     - flushes the FIFO read side, the gearbox and the core side of the
+       control crossing, forces the rate mux to WCLK_F while low, sets
+       ``sts_wclk_reset``
    * - ``rst_core_n``
      - core side of every partition (FIFO read side, gearbox, core side of
        the control crossing) and the whole top, including the store init
-     - flushes every FIFO write side, sets every ``sts_wclk_reset``, keeps the
-       adaptation state until the reload
+     - flushes every FIFO write side and the word-clock side of every control
+       crossing, sets every ``sts_wclk_reset``. The adaptation state,
+       ``OVERRIDE``, ``OVERRIDE_EN`` and an open training window are kept.
+       The reload that follows with ``AUTO_RELOAD`` set clears
+       ``OVERRIDE_EN`` and closes the window before it loads ``SHADOW``. A
+       partition register write that meets the reset is performed whole or
+       dropped.
 
 A partition has four reset synchronizers. Word-clock logic is reset from
-``rst_wclk_n``, core logic from ``rst_core_n``, the FIFO write side (word
-clock) and the FIFO read side with the gearbox (core clock) from
-``rst_wclk_n & rst_core_n``. Either reset alone therefore leaves the FIFO empty
-and consistent. No port accepts a transfer while the logic behind it is in
-reset. A control access waits while either side of the crossing is in reset and
-completes after it.
+``rst_wclk_n`` and core logic from ``rst_core_n``. A flush from
+``rst_wclk_n & rst_core_n`` clears the FIFO write side and the word-clock side
+of the control crossing (word clock), and the FIFO read side, the gearbox and
+the core side of the control crossing (core clock), one edge after either reset
+asserts. Either reset alone therefore leaves the FIFO empty and consistent. No
+port accepts a transfer while the logic behind it is in reset. A control access
+waits while either side of the crossing is in reset and completes after it.
+
+The flush can assert at any moment of a cycle. The partition's write strobes
+and the load enable of its read data therefore come from registers alone, and
+no asynchronously asserted reset reaches the D input or the clock-gate enable
+of a register that it does not clear (``make reset-reach`` checks this). SRAM
+``ce`` also comes from registers, which the core reset clears, so a reset never
+cuts an SRAM access short.
 
 Minimum reset length
 --------------------
 
 Both resets must be held for at least 16 ns with all clocks running. The count
 is made in cycles of WCLK_H (1833.3 ps), the slowest clock that a reset must
-clear, for a word-clock reset at the low rate, which is the longest case.
+clear, for a channel at the low rate, which is the longest case. At that rate
+either reset hands the rate mux over to WCLK_F, a word-clock reset by forcing
+the select to 0 and a core reset by returning the partition's registered rate
+to 0.
 
-.. list-table::
+.. list-table:: WCLK_H cycles by reset
    :header-rows: 1
-   :widths: 75 25
+   :widths: 60 20 20
 
    * - Step
-     - WCLK_H cycles
+     - ``rst_wclk_n``
+     - ``rst_core_n``
    * - The reset arrives just after an edge
+     - 1
+     - 1
+   * - The partition's rate register takes 0 at the next core-clock edge
+     - 0
      - 1
    * - The rate mux hands over to WCLK_F: ``en_h`` falls after two falling
        WCLK_H edges, ``en_f`` rises after two falling WCLK_F edges, with no
        word-clock edge meanwhile
      - 3
+     - 3
    * - Gated stages: the ICG latches its enable, which contains the reset, and
        the next edge resets the stage
      - 1
-   * - Crossings: the other side's two-flop synchronizer takes the reset value
-       and the flop behind it acts (FIFO pointers and flush, request and
-       acknowledge, ``sts_wclk_reset``)
+     - 1
+   * - Crossings: ``sts_wclk_reset`` takes the word-clock reset through its
+       two-flop synchronizer in the core clock, and the flop behind it acts.
+       A core reset sets it directly, and the flush reaches both sides of the
+       FIFO and of the control crossing without a synchronizer.
      - 3
+     - 0
    * - Total
      - 8 (14.7 ns)
+     - 6 (11.0 ns)
 
-16 ns is 8.7 WCLK_H cycles. The count is conservative, because the crossings
-into the core clock run at 833.3 ps and the word clock runs at WCLK_F after the
-hand-over. A core reset alone needs no hand-over and takes 5 cycles.
+16 ns is 8.7 WCLK_H cycles and covers both. The count is conservative, because
+the core-clock steps run at 833.3 ps and the word clock runs at WCLK_F after
+the hand-over.
 
 
 Clocks
@@ -538,8 +580,9 @@ partition and of the top passes its own test mux. Each root has one ungated
 branch for the port registers, the valid, pointer and handshake flops and the
 synchronizers, and the ICGs of the data registers hang off the same root.
 
-The rate mux is glitch-free. Its select is ``ctl_rate``, forced to 0 (WCLK_F)
-while ``rst_wclk_n`` is low. For each input clock a two-flop synchronizer on
+The rate mux is glitch-free. Its select is ``ctl_rate``, registered on the
+core clock and reset to 0 by ``rst_core_n``, and forced to 0 (WCLK_F) while
+``rst_wclk_n`` is low. For each input clock a two-flop synchronizer on
 the falling edge of that clock takes (select of this input and not the other
 enable), and its last flop is this input's enable. The output is
 NAND2(NAND2(wclk_f, en_f), NAND2(wclk_h, en_h)) built from hand-instantiated
@@ -619,10 +662,12 @@ Idle gating
 ===========
 
 At idle the word clocks run and no reads arrive. Only data registers sit
-behind ICGs (``dqrx_icg`` around ``ICGx1_ASAP7_75t_R``). Every gate's enable
-contains its input valid, its own valid and the reset of its domain, so the
-stage always gets the edge that empties it and the edges that reset it. The
-ICG test enable is ``test_mode | scan_en``.
+behind ICGs (``dqrx_icg`` around ``ICGx1_ASAP7_75t_R``). The enable of a gate
+in front of registers with a reset contains their input valid, their own valid
+and the reset of their domain, so the stage always gets the edge that empties
+it and the edges that reset it. The gates of the SRAM clock pins and of the
+partition's word-clock read-data register open on an access alone. The ICG
+test enable is ``test_mode | scan_en``.
 
 .. list-table:: Registers and their clocks
    :header-rows: 1
@@ -660,7 +705,7 @@ ICG test enable is ``test_mode | scan_en``.
    * - control stage read data ``g_ctl[n].rdata``
      - ICG (``sts_ack`` of the partition, reset)
    * - every SRAM clock pin
-     - own ICG (``ce`` of the access, reset)
+     - own ICG (``ce`` of the access)
 
 Idle cell power must be at most 15% of full load. The budget below shares
 this out by register group, as a share of full-load cell power of the whole
@@ -692,9 +737,9 @@ Scan
 
 Synthesis uses the scan cell ``SDFHx1_ASAP7_75t_R`` in place of the plain
 flops. No functional flop has an asynchronous reset, so the swap needs no
-asynchronous pins. The wide data registers (the request pipeline's fields,
-the second read-data stage and the read-return data) have no reset at all. The reset synchronizers (asynchronous flops, bypassed in
-test mode) and the rate-mux flops stay out of the chains. No chain crosses a
+asynchronous pins. The wide data registers named under Resets have no reset
+at all. The reset synchronizers (asynchronous flops, bypassed in test mode)
+and the rate-mux flops stay out of the chains. No chain crosses a
 clock domain or ends on the first stage of a synchronizer.
 
 A partition has 8 chains: 7 on the word clock and 1 on the core clock. The top
