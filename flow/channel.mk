@@ -142,8 +142,11 @@ $(CHANNEL_DIR)/5_route.odb: $(CHANNEL_DIR)/5_grt.odb $(CHANNEL_DIR)/stamps/route
 # Hold and slew ECO on the routed database, timed on extracted parasitics
 eco-channel: $(CHANNEL_DIR)/5_eco.odb
 
+# The stage copies 5_route.odb through when it has nothing to mend, and the
+# copy keeps an mtime truncated to the second, so mark the result as new.
 $(CHANNEL_DIR)/5_eco.odb: $(CHANNEL_DIR)/5_route.odb $(CHANNEL_DIR)/stamps/eco.md5
 	$(call channel_openroad,5_eco,flow/channel/eco.tcl,,,8)
+	@touch $@
 
 # Fill, final database, netlist and parasitics
 final-channel: $(CHANNEL_DIR)/6_final.odb
