@@ -582,6 +582,11 @@ module dqrx_tb;
   int train_cross [4][8];
   logic [20:0] train_signs [4][8];
 
+  // step comparators: fixed ones below the crossing code and from it on
+  bit train_abrupt [4];
+  int train_below [4][8];
+  int train_above [4][8];
+
   function automatic real phy_period(int n);
     return phy_low[n] ? 2.0 * period_f : period_f;
   endfunction
@@ -590,6 +595,8 @@ module dqrx_tb;
     int code;
     int ones;
     code = int'(phy_code[n][(pin*NCODES + TAPS + train_kind[n])*7 +: 7]);
+    if (train_abrupt[n])
+      return code < train_cross[n][pin] ? train_below[n][pin] : train_above[n][pin];
     ones = code - train_cross[n][pin] + 11;
     if (ones < 0)
       ones = 0;
@@ -1060,7 +1067,7 @@ module dqrx_tb;
   endtask
 
   // Poll until the sequencer is idle, init is done and no reload is pending
-  task automatic wait_seq_idle(string what);
+  task automatic wait_seq_idle(string what, int limit = 400);
     logic [31:0] status;
     int polls;
     polls = 0;
@@ -1069,7 +1076,7 @@ module dqrx_tb;
       if (status[0] == 1'b0 && status[1] == 1'b1 && status[7:4] == 4'h0)
         break;
       polls++;
-      if (polls > 400) begin
+      if (polls > limit) begin
         fail($sformatf("%s: sequencer still busy, SEQ_STATUS %08h", what, status));
         break;
       end
@@ -1093,16 +1100,16 @@ module dqrx_tb;
     rst_wclk_n[n] = 1'b1;
   endtask
 
-  task automatic core_reset();
+  task automatic core_reset(real length = RESET_LENGTH);
     real release_time;
-    release_time = $realtime + RESET_LENGTH;
+    release_time = $realtime + length;
     for (int n = 0; n < 4; n++)
       mark_reset(n, release_time);
     core_reset_start = $realtime;
     core_reset_end = release_time;
     core_release_edges = 0;
     rst_core_n = 1'b0;
-    #(RESET_LENGTH);
+    #(length);
     rst_core_n = 1'b1;
   endtask
 
@@ -3040,6 +3047,248 @@ module dqrx_tb;
     stop_all();
   endtask
 
+  // thr_hi of every pin at one code
+  function automatic bit swept_codes_at(int n, int code);
+    for (int p = 0; p < PINS; p++)
+      if (int'(phy_code[n][(p*NCODES + TAPS)*7 +: 7]) != code)
+        return 0;
+    return 1;
+  endfunction
+
+  // Core reset in an early window of a thr_hi sweep of channel n
+  task automatic core_reset_in_sweep(int n);
+    logic [63:0] value;
+    longint start_cycle;
+    real length;
+    bit settled;
+    int waited;
+    string what;
+    what = $sformatf("reset_in_training: ch%0d core reset", n);
+
+    // start from the idle sequencer with a stream on the channel
+    reg_expect(REG_SEQ_STATUS, 32'h2, 32'hffffffff, what);
+    phy_source[n] = SRC_RANDOM;
+    phy_mode[n] = MODE_STREAM;
+    wait_core(100);
+
+    // start the sweep
+    note($sformatf("%s: thr_hi sweep from 10 in 30 steps of 3, window 60", what));
+    reg_write(REG_TRAIN_CFG0, 32'h001E030A);
+    reg_write(REG_TRAIN_CFG1, 32'd60);
+    reg_write(REG_TRAIN_START, 32'(n));
+
+    // The window of a step opens a few accesses after the last override
+    // write of that step, so time the reset from the swept codes on phy_code
+    // to let it fall into the window of step 0 or step 1.
+    start_cycle = core_cycles;
+    while (core_cycles - start_cycle < 800) begin
+      if (swept_codes_at(n, 10) && core_cycles - start_cycle >= 180)
+        break;
+      if (swept_codes_at(n, 13))
+        break;
+      wait_core(1);
+    end
+
+    // assert the reset 200 to 900 core cycles after the acknowledge
+    wait_core(urange(0, 20, 80));
+    random_phase(0);
+    length = 0.001 * real'(urange(0, 16000, 40000));
+    note($sformatf("%s: rst_core_n for %0.3f ns, %0d core cycles after TRAIN_START, codes before it:%s",
+                   what, length, core_cycles - start_cycle, code_text(phy_code[n])));
+    core_reset(length);
+    for (int e = 0; e < 128; e++)
+      store_model[e] = '0;
+
+    // The reload loads codes of 64 and adaptation moves them again a few
+    // words later, so capture the next change from the monitor itself.
+    watch_all64[n] = 1;
+    settled = 0;
+    fork
+      begin
+        wait_seq_idle(what);
+        wait_core(50);
+        settled = 1;
+      end
+      begin
+        while (watch_all64[n] && !settled)
+          @(posedge wclk_f[n]);
+        if (!watch_all64[n])
+          arm_capture(n);
+      end
+    join
+    reg_expect(REG_SEQ_STATUS, 32'h2, 32'hffffffff, what);
+    if (watch_all64[n]) begin
+      watch_all64[n] = 0;
+      fail($sformatf("%s: codes never all 64 after the reload, now:%s", what, code_text(phy_code[n])));
+    end else begin
+      note($sformatf("%s: all codes 64 at %0.1f ns", what, all64_time[n]));
+    end
+
+    // check overrides and window
+    part_read(n, P_OVERRIDE_EN, value);
+    if (value != 64'h0)
+      fail($sformatf("%s: OVERRIDE_EN reads %016h after the reload, expected 0", what, value));
+    part_read(n, P_STATUS, value);
+    if (value[1] != 1'b0)
+      fail($sformatf("%s: STATUS reads %016h, the training window is still open", what, value));
+
+    // check that adaptation resumes from 64
+    if (capture_armed[n]) begin
+      waited = 0;
+      while (capture_count[n] == 0 && waited < 4000) begin
+        wait_core(10);
+        waited += 10;
+      end
+      capture_armed[n] = 0;
+      if (capture_count[n] == 0)
+        fail($sformatf("%s: codes stayed at 64 for %0d core cycles of random words after the reload", what, waited));
+      else if (!small_step(all64_bus(), capture_value[n][0]))
+        fail($sformatf("%s: first change after the reload is not an adaptation step from 64:%s",
+                       what, code_text(capture_value[n][0])));
+      else
+        note($sformatf("%s: adaptation resumed at %0.1f ns", what, capture_time[n][0]));
+    end
+    stop_channel(n);
+  endtask
+
+  // Word-clock reset of the swept channel while the sweep is at code 8 to 14
+  task automatic wclk_reset_in_sweep(int n, int kind, bit to_baseline);
+    logic [63:0] value;
+    logic [63:0] baseline [8];
+    logic [31:0] word;
+    logic [31:0] status;
+    logic [CODE_W-1:0] want;
+    int target;
+    int logged;
+    int count;
+    int polls;
+    int ones [8];
+    int words_low;
+    int words_high;
+    int words;
+    string what;
+    what = $sformatf("reset_in_training: ch%0d kind %0d word-clock reset", n, kind);
+
+    // set up comparators that switch at code 40
+    for (int p = 0; p < PINS; p++) begin
+      train_cross[n][p] = 40;
+      train_below[n][p] = urange(0, 0, 8);
+      train_above[n][p] = urange(0, 13, 21);
+      train_signs[n][p] = 21'(rand64(0));
+      ones[p] = train_below[n][p];
+    end
+    train_abrupt[n] = 1;
+    train_kind[n] = kind;
+
+    // Clear the overrides that a failed core-reset case leaves behind, so
+    // that this case starts from its own state.
+    part_write(n, P_OVERRIDE_EN, 64'h0);
+
+    // give the channel valid baselines
+    for (int p = 0; p < PINS; p++)
+      store_put(store_index(n, p, 0, 0), random_entry(0, 1'b1));
+    for (int p = 0; p < PINS; p++)
+      store_read(store_index(n, p, 0, 0), baseline[p]);
+    want = stored_state(n, 0);
+
+    // start the stream as a new read
+    phy_source[n] = SRC_TRAIN;
+    phy_mode[n] = MODE_STREAM;
+    wait_core(100);
+
+    // start the sweep
+    note($sformatf("%s: sweep from 6 in 40 steps of 2, window 200, baseline write %0d, ones below code 40 %p",
+                   what, to_baseline, ones));
+    reg_write(REG_TRAIN_CFG0, 32'h00280206);
+    reg_write(REG_TRAIN_CFG1, 32'd200);
+    reg_write(REG_TRAIN_START, 32'(n) | (32'(kind) << 2) | (32'(to_baseline) << 4));
+    wait_core(20);
+
+    // wait for a few logged steps
+    target = urange(0, 1, 3);
+    polls = 0;
+    do begin
+      reg_read(REG_LOG_COUNT, word);
+      polls++;
+    end while (int'(word) < target && polls < 2000);
+    wait_core(urange(0, 0, 450));
+    reg_read(REG_LOG_COUNT, word);
+    logged = int'(word);
+    if (logged < 1 || logged > 4)
+      fail($sformatf("%s: LOG_COUNT reads %0d when the reset is due, expected 1 to 4", what, logged));
+
+    // reset the channel
+    #(0.001 * real'(urange(0, 20, 800)));
+    note($sformatf("%s: rst_wclk_n%0d at LOG_COUNT %0d", what, n, logged));
+    fork
+      wclk_reset(n, 0);
+      begin
+        #(RESET_LENGTH - 0.001);
+        if (phy_code[n] != all64_bus())
+          fail($sformatf("%s: codes at the end of the reset:%s", what, code_text(phy_code[n])));
+        #(0.001);
+        arm_capture(n);
+      end
+    join
+    wait_seq_idle(what, 1600);
+
+    // check the log
+    reg_read(REG_LOG_COUNT, word);
+    count = int'(word);
+    if (count < logged || count > logged + 1)
+      fail($sformatf("%s: LOG_COUNT reads %0d, expected %0d or %0d", what, count, logged, logged + 1));
+    else
+      note($sformatf("%s: sweep stopped with LOG_COUNT %0d", what, count));
+    words_low = int'(200.0 * period_core / period_f) - 3;
+    words_high = int'(200.0 * period_core / period_f) + 30;
+    for (int s = 0; s < count && s <= logged; s++) begin
+      read64(log_addr(s, 0), value);
+      if (!log_matches(value, ones, 0, words_low, words_high, words))
+        fail($sformatf("%s: log entry %0d (code %0d) reads %016h; no window of %0d..%0d words gives it",
+                       what, s, 6 + 2 * s, value, words_low, words_high));
+    end
+
+    // check found bits and results
+    reg_read(REG_SEQ_STATUS, status);
+    if (status[23:12] != 12'h0)
+      fail($sformatf("%s: SEQ_STATUS %08h shows found bits", what, status));
+    reg_expect(REG_RESULT_LO, 32'h0, 32'hffffffff, what);
+    reg_expect(REG_RESULT_HI, 32'h0, 32'hffffffff, what);
+
+    // check the baselines, overrides and reload
+    for (int p = 0; p < PINS; p++) begin
+      store_read(store_index(n, p, 0, 0), value);
+      if (value != baseline[p])
+        fail($sformatf("%s: baseline of pin %0d reads %016h, before the sweep %016h", what, p, value, baseline[p]));
+    end
+    part_read(n, P_OVERRIDE_EN, value);
+    if (value != 64'h0)
+      fail($sformatf("%s: OVERRIDE_EN reads %016h after the sweep, expected 0", what, value));
+    check_reload(n, want, what);
+    capture_armed[n] = 0;
+    train_abrupt[n] = 0;
+    stop_channel(n);
+    phy_source[n] = SRC_RANDOM;
+    drain(what);
+  endtask
+
+  task automatic test_reset_in_training();
+    int n;
+    int errors_before;
+    n = urand(0, 4);
+    note($sformatf("reset_in_training: sweeps on ch%0d", n));
+    core_reset_in_sweep(n);
+    drain("reset_in_training core reset");
+
+    // Skip the second sweep after a failure, so that a failing run stays short.
+    errors_before = error_count;
+    wclk_reset_in_sweep(n, 0, 1'b1);
+    if (error_count == errors_before)
+      wclk_reset_in_sweep(n, urange(0, 1, 2), 1'b0);
+    else
+      note("reset_in_training: second sweep skipped after a failure");
+  endtask
+
   // Write a partition register that changes phy_code once, and give the time
   // from that change to reg_ack of the write, or -1000 if the change was wrong
   task automatic timed_code_write(int n, int address, logic [63:0] value, logic [CODE_W-1:0] want,
@@ -3258,6 +3507,7 @@ module dqrx_tb;
       vector_position[n] = 0;
       vector_first_edge[n] = 0;
       train_kind[n] = 0;
+      train_abrupt[n] = 0;
       window_atoms[n] = 0;
       window_edges[n] = 0;
       for (int p = 0; p < PINS; p++) begin
@@ -3265,6 +3515,8 @@ module dqrx_tb;
         errors_expected[n][p] = 0;
         train_cross[n][p] = 0;
         train_signs[n][p] = '0;
+        train_below[n][p] = 0;
+        train_above[n][p] = 0;
         for (int f = 0; f < 3; f++)
           tally[n][p][f] = 0;
       end
@@ -3338,7 +3590,11 @@ module dqrx_tb;
       "decode_errors": test_decode_errors();
       "adapt_model": test_adapt_model();
       "partial_read": test_partial_read();
-      "wclk_reset_reload": test_wclk_reset_reload();
+      "wclk_reset_reload": begin
+        test_reset_in_training();
+        test_wclk_reset_reload();
+      end
+      "reset_in_training": test_reset_in_training();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
