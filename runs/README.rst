@@ -281,3 +281,13 @@ report after global routing.
      - 0 (sign-off drc)
      - 5,789 (sign-off)
      - ``r24_top_shift.rst``
+   * - r25
+     - partition
+     - GDS and whole sign-off (write and read-data paths off the flush; SIGNOFF PASS)
+     - +30.7
+     - 0
+     - +6.4
+     - 0
+     - 0 (sign-off drc)
+     - 8,863.2 (sign-off)
+     - ``r25_channel_reset.rst``

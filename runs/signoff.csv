@@ -1,22 +1,22 @@
 name,figure,value
-dqrx_channel,bench_atoms_per_32_wclk,32.99
-dqrx_channel,bench_idle_end_ns,5280
-dqrx_channel,bench_idle_start_ns,4613.4
-dqrx_channel,bench_workload_end_ns,4054
-dqrx_channel,bench_workload_start_ns,1387.2
-dqrx_channel,cell_area_um2,8832.78
+dqrx_channel,bench_atoms_per_32_wclk,33.001
+dqrx_channel,bench_idle_end_ns,5374.1
+dqrx_channel,bench_idle_start_ns,4707.5
+dqrx_channel,bench_workload_end_ns,4149.9
+dqrx_channel,bench_workload_start_ns,1483
+dqrx_channel,cell_area_um2,8863.24
 dqrx_channel,core_area_um2,15685.7
 dqrx_channel,die_area_um2,16264.3
 dqrx_channel,excepted_endpoints,1734
 dqrx_channel,exceptions,23
-dqrx_channel,hold_slack_ns,0.005183
+dqrx_channel,hold_slack_ns,0.006407
 dqrx_channel,max_delays_ns,0.8
 dqrx_channel,period_ns,0.91665
-dqrx_channel,power_mw,24.4374
-dqrx_channel,setup_slack_ns,0.066157
-dqrx_channel,synth_cells,59952
+dqrx_channel,power_mw,24.3834
+dqrx_channel,setup_slack_ns,0.030702
+dqrx_channel,synth_cells,59830
 dqrx_channel,timed_endpoints,52873
-dqrx_channel,wire_length_um,317682
+dqrx_channel,wire_length_um,315010
 dqrx_top,bench_atoms_per_32_wclk,32.99
 dqrx_top,bench_idle_end_ns,5280
 dqrx_top,bench_idle_start_ns,4613.4
