@@ -59,7 +59,8 @@ Abutment to the PHY
 
 The four partitions stand in a row on the south edge, above a band of about
 6 um that holds the port buffers of the PHY ports (specification,
-Floorplan). The partitions are less than 12 um apart. Each PHY pin of the
+Floorplan). The partitions are less than 12 um apart, and the banks stand
+less than 12 um above them. Each PHY pin of the
 top sits exactly below the partition pin that it feeds, so your PHY's pins
 line up with the partitions' pin slices, eight slices per channel in DQ
 order. The partition's sample pins, code pins and ``phy_valid`` (785 a

@@ -839,8 +839,13 @@ the standard-cell area by about 1.54 from synthesis to the routed layout
 area. Build r20 is 804.82 by 207.36 um (166,887 um2, against the limit of
 171,500 um2) and ends at 51.22%. The four partitions stand
 in a row on the south edge above a band of about 6 um that holds the port
-buffers of the PHY ports. The routing channels between partitions are under
-12 um. Above each partition its two banks stand side by side with pins facing
+buffers of the PHY ports. Every routing channel is under 12 um: the gaps
+between partitions and the channel between the partitions and the banks
+above them, which is the only run for horizontal wires through the middle
+rows, since the partitions take every layer up to M6. The banks' row is
+placed on the 2.16 um row grid at most 11.9 um above the partitions. On
+build r26 the partitions stand 10.80 um apart and the banks 10.22 um above
+them. Above each partition its two banks stand side by side with pins facing
 inward (one in R0, one mirrored), with the read-return logic in the gap between
 them and the read-return ports straight above on the north edge. A column of
 about 45 um on the west holds the register port, the sequencer, the state store
