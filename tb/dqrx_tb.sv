@@ -2865,6 +2865,7 @@ module dqrx_tb;
     logic [31:0] config_words [0:2];
     logic [CODE_W-1:0] codes [0:2047];
     logic [CODE_W-1:0] loaded [4];
+    logic [63:0] live [8];
     logic [11:0] gains [4];
     logic [11:0] gain;
     logic [503:0] sample;
@@ -2923,12 +2924,27 @@ module dqrx_tb;
     for (int n = 0; n < 4; n++) begin
       for (int i = 0; i < CODE_W / 64 + 1; i++)
         loaded[n] = (loaded[n] << 64) | CODE_W'(rand64(0));
+
+      // Start code 0 at 64 or above on alternate pins, so that a LIVE read
+      // that takes bits from another pin shows in the top bit of the field
+      for (int p = 0; p < PINS; p++)
+        loaded[n][p*ENTRY_CODE_W + 6] = 1'((p + n) % 2);
       load_codes(n, 12'h666, loaded[n]);
     end
     wait_core(10);
     for (int n = 0; n < 4; n++)
       if (phy_code[n] != loaded[n])
         fail($sformatf("adapt_model: ch%0d codes after LOAD_RELEASE\n    got %s\n    exp %s", n, code_text(phy_code[n]), code_text(loaded[n])));
+
+    // read LIVE before the first word
+    note("adapt_model: LIVE of every pin against the loaded codes");
+    for (int n = 0; n < 4; n++) begin
+      read_live(n, live);
+      for (int p = 0; p < PINS; p++)
+        if (live[p] != pin_entry(loaded[n], p))
+          fail($sformatf("adapt_model: ch%0d LIVE[%0d] reads %016h, expected the loaded codes %016h", n, p, live[p], pin_entry(loaded[n], p)));
+    end
+
     count = 200;
     for (int setting = 0; setting < 4; setting++) begin
       // every field value 0 to 15 over the four channels
