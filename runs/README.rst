@@ -291,3 +291,23 @@ report after global routing.
      - 0 (sign-off drc)
      - 8,863.2 (sign-off)
      - ``r25_channel_reset.rst``
+   * - r26w
+     - top
+     - global route (trial: r26 with the 20 um channel to the banks, stopped after its first repair)
+     - -48.8 (flow, after the first repair)
+     - -3,520 (flow)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``r26_top_reset.rst``
+   * - r26
+     - top
+     - detailed route started (reset repairs, 10.22 um channel to the banks); global route done
+     - -19.6 (flow, after global-route repair)
+     - -468.1 (flow, endpoint TNS)
+     - -71.4 (flow, FF)
+     - 0
+     - n/a
+     - n/a
+     - ``r26_top_reset.rst``

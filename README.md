@@ -33,34 +33,35 @@ reason from a report, a review or a failing test. Changes since the freeze:
 | The register port steers the shared store and log pins by its own access flags `reg_store_ce` and `reg_log_ce` instead of `u_seq.busy` (`rtl/dqrx_regs.sv`). | Top sign-off `slack`, high_rate, SS, build r11: setup -32.5 ps from `u_seq.busy` into `u_state_ram.u_ram/wd_in[41]`, and -46.4 ps from `u_seq.busy` into `u_regs.ctl_req[0]`; `busy` selected every bit of the store, log and request muxes. |
 | Each partition's control stage `g_ctl[n]` also registers `sts_ack` and `sts_rdata` beside the partition, and drops its request on the partition's own acknowledge (`rtl/dqrx_top.sv`). The register port captures the read data by a load enable in place of its clock gate `u_rdata_icg` (`rtl/dqrx_regs.sv`). | Top flow timing at global route, build r13, SS: setup -353.9 ps from `u_ch3/sts_ack` into the enable of `u_regs.u_rdata_icg`, -143.1 ps into `u_regs.part_done` and -136.8 ps on `u_regs.part_rdata` (`runs/r13_top_grt.rst`). |
 | A pipeline stage copies the partition request every cycle (`ctl_req_pipe`, `ctl_we_pipe`, `ctl_addr_pipe`, `ctl_wdata_pipe`, `rtl/dqrx_top.sv`), and the control stages `g_ctl[n]` take the copy. The register port registers `part_done` and `part_rdata` once more (`part_done_pipe`, `part_rdata_pipe`, `rtl/dqrx_regs.sv`) for its read mux and the sequencer. Each partition access takes two more core cycles. | Top flow timing at global route, build r15, SS: setup -120.1 ps from `u_seq.state` into `u_regs.ctl_wdata` and -115.7 ps from `u_regs.part_rdata` into `u_regs.reg_rdata` (-86.8 ps into `u_seq.part_wdata`), each a 400 um wire between the west column and the middle of the die with logic in the same cycle (`runs/r15_top_grt.rst`). |
+| The partition's write strobe and the load enable of its read data come from registers alone, and its word-clock read-data register has no reset (`rtl/dqrx_chan_ctrl.sv`). | The flush, which asserts at any moment of a cycle, reached the clock-gate enables of OVERRIDE, OVERRIDE_EN and GAIN, the command strobes and the gate of `sts_rdata`, none of which it clears, so a reset meeting a write could leave a mix of old and new bits. `make reset-reach` failed with 11 violations. |
+| The SRAM wrappers take `ce` and the macro's clock-gate enable from the access alone, without the core reset (`rtl/dqrx_bank_ram.sv`, `rtl/dqrx_state_ram.sv`, `rtl/dqrx_log_ram.sv`). | `make reset-reach` failed with 20 violations: the asynchronously asserted core reset reached every SRAM's `ce_in` and clock gate. |
+| The reload writes OVERRIDE_EN = 0 and issues WINDOW_CLOSE before it loads SHADOW, and a training sweep reads OVERRIDE_EN after each step and stops without results when an enable of the swept code is gone (`rtl/dqrx_seq.sv`). | Testbench `+test=reset_in_training`: a core reset during a sweep left the swept code overridden and the window open, and a word-clock reset of the swept channel gave found bits, RESULT fields and baseline entries from steps that measured code 64. |
 
 ## Status
 
 The design is not signed off. Release 1.0 (`doc/release.rst`) hands it off
-as partition build r19 and top build r23, both routed and streamed to GDS
-by `make`. The partition's whole `signoff run --record` gives SIGNOFF PASS
-(27 checks, `runs/r19_channel_rebuild.rst`) and its `--release` run SIGNOFF
-PASS (28 checks). It meets the word-clock, utilization, hold-buffer and
-timing targets and misses the rate-mux pulse in STA by 1.6 ps. The top's
-build r23 (`runs/r23_top_fix.rst`) is r20's layout with the fix round of
-the release commit. Its whole `signoff run --record` had reported every check but `routing` and `goals` when the release was committed, with `slack` (scan_shift hold), `clocks` (CORE_CLK port-register skew at FF) and the `tool:` row of `sdc` open and every other check passed. Setup and hold in the functional modes and the slew limit now pass. The run had not yet written its verdict or its record. Every item found failing
-stands in `signoff/pending` with its figure.
+as partition build r19 and top build r23 on the RTL of its commit (540de76),
+both routed and streamed to GDS by `make` at that commit. The RTL at the head
+adds the reset repairs of the last three rows of the table above, so the
+release's layouts are not of this RTL.
 
-Since the release the top's `scan_shift` constraints take the hold check
-off the D pins of its scan flops, whose SE pin `scan_en` holds at 1 in
-shift (specification, Scan; `scripts/scan_enable_check.py` checks that
-premise), and the flow's shift sessions time the registers behind clock
-gates. Build r24 rebuilt the top with them from the scan-clock balancing
-stage on (`runs/r24_top_shift.rst`), and its fix round runs without buffer
-removal, which had stopped it on r24's ECO result. Its whole
-`signoff run --record` ends SIGNOFF FAIL: scan_shift hold passes at SS and
-TT and misses by 7.6 ps at FF on u_ch0's PHY inputs (r23: -110.8 ps at
-SS); the functional hold misses by 2.6 ps at FF on three register-port
-inputs (r23 passed); the CORE_CLK port registers reach 69.0 ps from their
-mean at FF and 41.8 ps at SS; and `constrained` fails on the register-port
-inputs, whose hold the shift exception cuts. Setup, slew, DRC, LVS, IR and
-the other checks pass. `runs/signoff.csv` holds r24's figures. Release 1.0
-stays r23.
+On this RTL the partition's build r25 (`runs/r25_channel_reset.rst`) gives
+SIGNOFF PASS in a whole `signoff run --record` (27 checks) and meets its
+word-clock, utilization, hold-buffer and timing targets; it misses the
+rate-mux pulse in STA by 1.1 ps. The top's build r26 is the first top of
+this RTL and of the floorplan whose channel to the banks is under 12 um
+(`runs/r26_top_reset.rst`). It has not been signed off. Its flow figures are
+in the run record, and the top's rows below still give r24's sign-off
+figures (RTL of commit 68a3a21, with the 20 um channel) where r26 has none.
+
+Build r24's whole `signoff run --record` ends SIGNOFF FAIL: scan_shift hold
+passes at SS and TT and misses by 7.6 ps at FF on u_ch0's PHY inputs; the
+functional hold misses by 2.6 ps at FF on three register-port inputs; the
+CORE_CLK port registers reach 69.0 ps from their mean at FF and 41.8 ps at
+SS; and `constrained` fails on the register-port inputs, whose hold the
+shift exception cuts. Setup, slew, DRC, LVS, IR and the other checks pass.
+Every item found failing stands in `signoff/pending` with its figure, each
+row naming only the items it lists.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -68,18 +69,19 @@ stays r23.
 | Adaptation loop, sample to code | at most 7 edges | 5 edges | testbench `+test=adapt_model` |
 | Rate switch, freeze to restored update | at most 64 new word-clock cycles | 21.0 (RTL of commit f3a2d6f) | testbench `+test=rate_switch` |
 | Coverage of the RTL from the testbench | 90% of lines and branches | 97.977% and 97.619% (RTL of commit f3a2d6f); passes on the RTL at the head (r23's sign-off run) | sign-off `coverage` |
-| Partition cells | 52,000 ceiling | 59,952 after synthesis, 62,599 routed (r19) | `runs/r01_sizing.rst`, `runs/r19_channel_rebuild.rst` |
-| Partition utilization | at most 58% | 56.31% (r19) | `scripts/layout_metrics.tcl` |
-| Partition setup and hold WNS | at least 0 | +66.2 ps (SS), +5.2 ps (FF) (r19) | sign-off `slack` |
-| Partition hold buffers | about 5,000 | 3,633 (r19; r10: 13,072) | `scripts/hold_buffer_table.tcl` |
-| Partition clock-pin slew, TT | at most 60 ps | passes (r19) | sign-off `clocks` |
-| Partition IR drop | at most 1% | passes (r19; r14: 0.36%) | sign-off `ir` |
-| Word-clock insertion and skew in the partition, SS | under 420 ps and 80 ps | 397.9 ps and 47.9 ps (r19) | `scripts/clock_tree_report.tcl` |
-| Core-clock insertion and skew in the partition, from its pin, SS | 330 ps and 50 ps (its share) | 295.2 ps and 30.7 ps (r19) | `scripts/clock_tree_report.tcl` |
-| Rate-mux low phase, SS and FF | at least 458 ps | 456.43 ps and 456.47 ps behind the test mux (r19, STA on extracted parasitics; r13: 458.11 and 458.26 ps) | `scripts/rate_mux_pulse.tcl` |
+| Partition cells | 52,000 ceiling | 59,830 after synthesis, 62,898 routed (r25; r19: 62,599) | `runs/r01_sizing.rst`, `runs/r25_channel_reset.rst` |
+| Partition utilization | at most 58% | 56.51% (r25; r19: 56.31%) | `scripts/layout_metrics.tcl` |
+| Partition setup and hold WNS | at least 0 | +30.7 ps (SS), +6.4 ps (FF) (r25; r19: +66.2 ps, +5.2 ps) | sign-off `slack` |
+| Partition hold buffers | about 5,000 | 3,887 (r25; r19: 3,633; r10: 13,072) | `scripts/hold_buffer_table.tcl` |
+| Partition clock-pin slew, TT | at most 60 ps | passes (r25) | sign-off `clocks` |
+| Partition IR drop | at most 1% | passes (r25; r14: 0.36%) | sign-off `ir` |
+| Word-clock insertion and skew in the partition, SS | under 410 ps and 80 ps (its share of 420 ps) | 399.8 ps and 35.4 ps (r25; r19: 397.9 ps and 47.9 ps) | `scripts/clock_tree_report.tcl` |
+| Core-clock insertion and skew in the partition, from its pin, SS | 330 ps and 50 ps (its share) | 303.8 ps and 36.4 ps (r25; r19: 295.2 ps and 30.7 ps) | `scripts/clock_tree_report.tcl` |
+| Rate-mux low phase, SS and FF | at least 458 ps | 456.95 ps and 456.93 ps behind the test mux (r25, STA on extracted parasitics; r19: 456.43 and 456.47 ps; r13: 458.11 and 458.26 ps) | `scripts/rate_mux_pulse.tcl` |
 | Rate-switch netlist simulation, 50 switches, SS and FF | phases at the rate-mux output at least 458 ps, resume within 64 cycles | 458.09 ps and 458.22 ps, 26.0 and 25.0 cycles (partition r19 in u_ch0, top r23; r20 the same; 456.62 and 456.34 ps behind the test mux, not judged) | `scripts/rate_switch_sim.sh`, `runs/r23_results.rst` |
 | Idle cell power against full load, TT | at most 15% | 9.67% (top r23, partition r19; r20 the same; r11 with r14: 9.06%); clock trees, ICGs and muxes 6.35% against their 5% | `scripts/idle_power.sh`, `runs/r23_results.rst` |
 | Top utilization | at most 52% | 51.22% (r23; r18: 53.42%) | `scripts/layout_metrics.tcl` |
+| Top routing channels | under 12 um | 10.80 um between partitions, 10.22 um between the partitions and the banks (r26; r15 to r24: 20 um to the banks) | `flow/top/floorplan.tcl` |
 | Top die area | at most 171,500 um2 | 166,887 um2 (r23) | sign-off `goals` |
 | Top setup WNS, SS, functional modes | at least 0 | +0.3 ps (r23; r20: -11.1 ps on 2 endpoints), TT and FF pass; r24: +3.3 ps | sign-off `slack` |
 | Top hold WNS, functional modes | at least 0 | passes at every corner, +5.0 ps at FF (r23; r16: -9.0 ps); r24: -2.6 ps at FF on 3 endpoints, `u_regs.wdata_q` | sign-off `slack` |
@@ -92,8 +94,8 @@ stays r23.
 | Word-clock insertion and skew through the hierarchy, SS | under 420 ps and 80 ps | 401.4 ps and 47.9 ps (r23 with r19) | `scripts/flat_timing.sh` |
 | Core-clock insertion and skew through the hierarchy, SS | under 600 ps and 100 ps | 645.6 ps and 153.1 ps (r23 with r19, as r20; r16: 697.3 and 189.0 ps); 420.3 ps and 87.7 ps at FF; r24: 648.0 ps and 151.1 ps (FF: 441.4 ps and 105.0 ps) | `scripts/flat_timing.sh` |
 | Flat setup and hold, functional modes | at least 0 | setup +0.2 ps at SS, hold +6.1 ps at FF (r23 with r19; r20: -26.5 ps and +6.1 ps); r24: setup -4.0 ps at SS on 7 port paths, hold +2.5 ps | `scripts/flat_timing.sh` |
-| SLVT share | at most 25% | 0.31% (partition, r19), 9.56% (top, r23; r24: 9.61%) | `scripts/layout_metrics.tcl` |
-| Scan chains shifted on the final netlists | every chain | 8 of 8 (partition, r19), 36 of 36 (top, r23) | `scripts/scan_shift_sim.sh` |
+| SLVT share | at most 25% | 0.30% (partition, r25), 9.56% (top, r23; r24: 9.61%) | `scripts/layout_metrics.tcl` |
+| Scan chains shifted on the final netlists | every chain | 8 of 8 (partition, r25), 36 of 36 (top, r23) | `scripts/scan_shift_sim.sh` |
 | SRAM clock pins behind a clock gate | all 10 | 10 (r23) | `scripts/sram_clock_gates.tcl` |
 
 Build r19 is the partition flow of commit 3e24296 on the RTL of commit
@@ -122,23 +124,24 @@ Closed: the specification, the reference model, the RTL at full size, the
 testbench with its 12 runs and the mutant bar at both levels, coverage (lines
 and branches, in CI), TAPS set from the first cell count, the four-state
 simulation, the handshake checks bound into the register port
-(`make bench-checks`, in CI), routing and GDS at both levels with no
+(`make bench-checks`, in CI), the reset reach check on the RTL of both
+levels (`make reset-reach`, in CI), routing and GDS at both levels with no
 violation left by the router, the scan shift simulation of every chain at
 both levels, ECO stages at both levels; the partition's whole sign-off
-(r19, SIGNOFF PASS) with its word-clock insertion and skew, utilization and
+(r25, SIGNOFF PASS) with its word-clock insertion and skew, utilization and
 hold-buffer budget; at the top (r23) setup and hold in the functional modes
 at every corner, signal slew, utilization, DRC, LVS, the word clocks through
 the hierarchy, flat setup and hold, and the checks that its sign-off run
 passed; the 50-switch rate-switch simulation of the final netlists with SDF
-delays (`make rate-switch-sim`, on r19 with r23), the idle-power ratio (`make idle-power`), the hand-off
+delays (`make rate-switch-sim`, on r19 with r23), the whole idle-power ratio (`make idle-power`, which fails on the clock group below), the hand-off
 views of both levels (`make views`), the PHY view with its timing check
 (`phy/`, `make phy-timing`), the integration guide (`doc/integration.rst`)
 and the interface at every port and register.
 
 Open:
 
-- Partition: the rate-mux low phase in STA (456.43 ps at SS behind the
-  test mux against 458 ps, r19). Three attempts are spent; the third, trim
+- Partition: the rate-mux low phase in STA (456.95 ps at SS behind the
+  test mux against 458 ps, r25; r19: 456.43 ps). Three attempts are spent; the third, trim
   loads chosen on the extracted layout, reached 457.70 ps on a trial
   (`runs/r14_pulse_trim_trial.rst`), limited by the test-mux NAND taking
   the clock on its B pin. The 50-switch netlist simulation on r19 with r23
@@ -178,13 +181,14 @@ Open:
   `signoff/pending`); flat timing stands in. Flat setup and hold pass on r23
   (+0.2 ps at SS, +6.1 ps at FF), flat scan_shift hold is -233.9 ps at SS
   there; on r24 they read as in the item above.
-- The partition is above its 52,000-cell ceiling (62,599 routed cells on
-  r19).
+- The partition is above its 52,000-cell ceiling (62,898 routed cells on
+  r25).
 - Idle power: 9.67% of full load against 15% (top r23 with partition r19,
   `runs/r23_results.rst`), but the clock trees, ICGs and muxes take
   6.35% against their budget of 5%. The workload window has no SRAM access.
-- Seven sign-off mutants survive, three at the top and four in the
-  partition; `tb/README` gives what was found for each.
+- Six sign-off mutants survive, four in the partition (r25's run) and two
+  at the top (the mutant check of CI on commit b43476c); `tb/README` gives
+  what was found for each.
 - A core reset alone returns every channel to the high rate and clears the
   state store, so every channel is reloaded with codes of 64 (the
   specification states this behaviour).
