@@ -303,7 +303,7 @@ report after global routing.
      - ``r26_top_reset.rst``
    * - r26
      - top
-     - detailed route started (reset repairs, 10.22 um channel to the banks); global route done
+     - detailed route, 480 violations after its 4th iteration when recorded (reset repairs, 10.22 um channel to the banks)
      - -19.6 (flow, after global-route repair)
      - -468.1 (flow, endpoint TNS)
      - -71.4 (flow, FF)

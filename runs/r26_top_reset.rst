@@ -138,3 +138,13 @@ read r26. The cure belongs in the balancing stage: level the
 branches at both corners, for example by buffering the west edge's long
 branch so that its delay is carried by cells, or by taking the port
 registers' target from both corners. It was not tried in this build.
+
+Detailed route
+==============
+
+Detailed routing started at 10:14 from the rerun global route and was
+still running when this record was committed, in its 5th optimization
+iteration. The router's violation counts after each iteration fell from
+23,980 to 6,076, 5,028, 993 and 480, in about 10 minutes an iteration. The
+ECO, the fix round, the final stage, sign-off and the own checks on the
+final layout have not run on r26.

@@ -50,8 +50,8 @@ SIGNOFF PASS in a whole `signoff run --record` (27 checks) and meets its
 word-clock, utilization, hold-buffer and timing targets; it misses the
 rate-mux pulse in STA by 1.1 ps. The top's build r26 is the first top of
 this RTL and of the floorplan whose channel to the banks is under 12 um
-(`runs/r26_top_reset.rst`). It has not been signed off. Its flow figures are
-in the run record, and the top's rows below still give r24's sign-off
+(`runs/r26_top_reset.rst`). It reached detailed routing and has not been
+signed off. Its flow figures are in the run record, and the top's rows below still give r24's sign-off
 figures (RTL of commit 68a3a21, with the 20 um channel) where r26 has none.
 
 Build r24's whole `signoff run --record` ends SIGNOFF FAIL: scan_shift hold
