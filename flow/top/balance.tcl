@@ -398,7 +398,9 @@ for {set round 1} {$round <= 6} {incr round} {
   set planned {}
   foreach partition $partitions {
     set deficit [expr {$top_mean - [pin_arrival $partition/core_clk] - $partition_internal}]
-    set count [expr {int($deficit / $pin_delay)}]
+    # Rounded, not truncated: truncated, three of build r27's partitions
+    # stopped 24 ps before the top's mean, short of one 24.6 ps buffer.
+    set count [expr {int(round($deficit / $pin_delay))}]
     if {$count > 0} {
       lappend planned [list $partition $count [pin_arrival $partition/core_clk]]
     }
@@ -432,6 +434,23 @@ for {set round 1} {$round <= 6} {incr round} {
 set final [latency_summary $registers]
 write_partitions $file "partitions after balancing" [dict get $final mean]
 puts $file "buffers added at the partitions' core clock pins: $pin_added"
+
+# The same tree read at FF, where this stage does not level. A leaf group
+# that is level at SS and late at FF hangs on a branch that is mostly wire.
+set corner FF
+set fast [measure_registers]
+set fast_summary [latency_summary $fast]
+puts $file ""
+puts $file "core-clock latency in ps at FF, not levelled here"
+write_summary $file "top registers after balancing, at FF" $fast_summary
+puts $file "latest leaf groups at FF, from the FF mean"
+set fast_latest [group_latest $fast 2]
+set groups [lsort -real -decreasing -stride 2 -index 1 $fast_latest]
+foreach {leaf time} [lrange $groups 0 9] {
+  puts $file [format "  %-48s %+8.1f" [expr {$leaf eq "NULL" ? "NULL" : [$leaf getName]}] \
+    [expr {$time - [dict get $fast_summary mean]}]]
+}
+set corner SS
 close $file
 
 set file [open $skew_report a]

@@ -82,6 +82,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list [concat $tree_buffers BUFx16f_ASAP7_75t_L] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -apply_ndr none -no_insertion_delay
+# Move the core clock's leaves that hang on a far branch end to the nearest
+# one, before the long wires get repeaters. With 60 um, the tree of build
+# r27 moved 11 of its 77 leaves, the farthest from 656 to 94 um.
+source [file join [file dirname [info script]] rehome_leaves.tcl]
+top_rehome_clock_leaves core_root_drive_net 60.0 $top_dir/reports/4_tree_rehome.rpt
+# The moves leave the tree builder's parasitics stale (EST-0104 in
+# repair_clock_nets)
+estimate_parasitics -placement
 repair_clock_nets
 
 # Split the clock leaves whose sinks spread wider than a cluster. On build
