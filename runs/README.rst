@@ -303,7 +303,7 @@ report after global routing.
      - ``r26_top_reset.rst``
    * - r26
      - top
-     - detailed route, 480 violations after its 4th iteration when recorded (reset repairs, 10.22 um channel to the banks)
+     - detailed route, stopped in its 41st iteration with 6 violations (reset repairs, 10.22 um channel to the banks)
      - -19.6 (flow, after global-route repair)
      - -468.1 (flow, endpoint TNS)
      - -71.4 (flow, FF)
@@ -311,3 +311,13 @@ report after global routing.
      - n/a
      - n/a
      - ``r26_top_reset.rst``
+   * - r27
+     - top
+     - global route (far clock leaves moved to their nearest branch end); detailed route running when recorded
+     - -59.9 (flow, after global-route repair)
+     - n/a
+     - +4.8 (flow, FF)
+     - 0
+     - n/a
+     - n/a
+     - ``r27_top_tree.rst``

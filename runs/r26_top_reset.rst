@@ -142,9 +142,11 @@ registers' target from both corners. It was not tried in this build.
 Detailed route
 ==============
 
-Detailed routing started at 10:14 from the rerun global route and was
-still running when this record was committed, in its 5th optimization
-iteration. The router's violation counts after each iteration fell from
-23,980 to 6,076, 5,028, 993 and 480, in about 10 minutes an iteration. The
-ECO, the fix round, the final stage, sign-off and the own checks on the
-final layout have not run on r26.
+Detailed routing started again from ``5_grt.odb`` in a later session
+(the stop had ended the first run). Its violation counts fell from 23,980
+after the first iteration to 480 after the 4th and 6 after about the 20th,
+and stayed at 6 for the next 20 iterations. It was stopped in its 41st
+iteration, without a database, because build r27 (``r27_top_tree.rst``)
+mends the west leaves' cause in the tree stage and took the machine. The
+ECO, the fix round, the final stage, sign-off and the own checks have not
+run on r26.

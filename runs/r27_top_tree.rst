@@ -1,0 +1,233 @@
+=========================================================
+r27 top: clock leaves on their nearest branch end
+=========================================================
+
+What ran: ``make TOP_DIR=build/dqrx_top_r27`` at commit 4157660 on
+partition build r25's views, from r26's placed database (synthesis to
+placement unchanged, their stamps equal). The tree stage moves each
+core-clock leaf whose branch end lies more than 60 um further than the
+nearest branch end (``flow/top/rehome_leaves.tcl``), and the balancing
+stage rounds the buffer count of the partitions' pin chains and reports the
+tree at FF.
+
+Tree
+====
+
+The tree builder hung 11 of the 77 core-clock leaves on a branch end more
+than 60 um further than the nearest one (``reports/4_tree_rehome.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - old branch end, um
+     - new branch end, um
+   * - ``clkbuf_leaf_76`` (register port, west edge)
+     - ``clkbuf_3_7_2``, 656.3
+     - ``clkbuf_3_0_2``, 94.2
+   * - ``clkbuf_leaf_75`` (register port, west edge)
+     - ``clkbuf_3_4_2``, 464.6
+     - ``clkbuf_3_0_2``, 90.3
+   * - ``clkbuf_leaf_70``, ``_71``, ``_72``, ``_74``
+     - ``clkbuf_3_1_2``, 229.9 to 245.4
+     - ``clkbuf_3_4_2``, 124.0 to 139.5
+   * - ``clkbuf_leaf_50``, ``_51``, ``_52``
+     - ``clkbuf_3_7_2``, 216.0 to 235.0
+     - ``clkbuf_3_5_2``, 130.4 to 136.0
+   * - ``clkbuf_leaf_21``, ``_22``
+     - ``clkbuf_3_3_2``, 127.0 and 131.1
+     - ``clkbuf_3_2_2``, 40.5 and 47.1
+
+In r26 the repair after the tree put five long-wire buffers on the way to
+``clkbuf_leaf_76`` and three on the way to ``clkbuf_leaf_75``. In r27 no
+leaf of the tree stage's database has a long-wire buffer above it.
+
+Balancing
+=========
+
+From ``reports/4_balance.rpt`` (placement parasitics, top registers, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - CORE_CLK, SS
+     - r26
+     - r27
+   * - latest register before balancing
+     - 672.5 ps
+     - 603.7 ps
+   * - mean after balancing
+     - 664.0 ps
+     - 595.1 ps
+   * - spread after balancing
+     - 50.1 ps
+     - 26.1 ps
+   * - balancing buffers
+     - 1,472
+     - 1,099
+   * - partitions' mean register arrival against the top's mean
+     - 19.1 to 20.7 ps early
+     - within 0.4 ps
+
+The first r27 run of this stage truncated the partitions' pin-chain counts,
+as r26 did, and left three partitions 24 ps early, short of one 24.6 ps
+buffer. It was stopped before it saved a database, and the stage now rounds
+the count. At FF, which the stage does not level, the top registers' mean
+is 384.9 ps with 36.5 ps of spread, and the latest leaf group sits 12.6 ps
+after the mean.
+
+After the repair that follows the tree (``4_cts.rpt``, placement
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - CORE_CLK
+     - r26
+     - r27
+   * - setup WNS, SS
+     - -0.8 ps
+     - +1.6 ps
+   * - hold WNS, SS
+     - -11.7 ps
+     - +7.9 ps
+   * - hold WNS, FF
+     - -34.7 ps
+     - -23.9 ps
+
+Global route
+============
+
+.. image:: dqrx_top_r27_grt.png
+
+The stage took 70 minutes. From ``5_grt.rpt`` (global-route parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - CORE_CLK
+     - before repair
+     - after the first repair
+     - after the last repair
+     - r26 after the last repair
+   * - setup WNS, SS
+     - -236.0 ps
+     - -106.1 ps
+     - -59.9 ps
+     - -19.6 ps
+   * - hold WNS, SS
+     - -66.8 ps
+     - +9.9 ps
+     - +21.6 ps
+     - -2.3 ps
+   * - hold WNS, FF
+     - -103.0 ps
+     - -4.5 ps
+     - +4.8 ps
+     - -71.4 ps
+
+Hold now repairs at both corners. The register port's input registers,
+read on ``5_grt.odb`` with the balancing stage's measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf, from the top registers' mean
+     - r26 placement, SS / FF
+     - r26 global route, SS / FF
+     - r27 placement, SS / FF
+     - r27 global route, SS / FF
+   * - ``clkbuf_leaf_75``
+     - +1.1 / +27.2 ps
+     - +30.3 / +54.6 ps
+     - -0.5 / -2.3 ps
+     - +17.8 / +12.0 ps
+   * - ``clkbuf_leaf_76``
+     - +9.3 / +55.4 ps
+     - +36.6 / +81.4 ps
+     - -0.5 / -2.7 ps
+     - +17.6 / +11.4 ps
+
+Setup at SS misses on the core reset's distribution: every one of the
+three worst paths starts at ``u_rst_core.sync`` and ends on
+``u_rr3.drop_count``, -60.3 ps at the worst. The synchronizer stays on its
+leaf, which the balancing stage leaves alone, and that leaf,
+``clkbuf_leaf_69_core_root_drive_net_split_0``, hangs 130 um west of its
+branch end ``clkbuf_3_4_2``. That stage's delay reads 98.7 ps on placement
+parasitics and 153.0 ps on global-route parasitics, so the synchronizer
+launches at 571.8 ps, 9.7 ps after ``u_rr3.drop_count`` is clocked, and its
+829 ps of data path (an OAI21x1 output at 544.5 ps of slew, then 16
+buffers across the die) does not fit.
+
+Global-route against placement parasitics
+-----------------------------------------
+
+Read on each build's ``5_grt.odb`` at SS, most leaf groups are 10 to
+22 ps later on global-route parasitics than on placement parasitics. The
+groups behind the branch end ``clkbuf_3_4_2`` (15 loads from x = 310 to
+516 um, routed with detours up to y = 133 um) and the gated subtree
+``g_ctl[1].rdata_clk`` are 70 to 77 ps later, on r26 and on r27 alike. The
+balancing stage levels on placement parasitics, so these groups come out
+late after global routing. The top registers' spread at SS on global-route
+parasitics is 76.7 ps on r27 (598.8 to 675.5 ps) and 86.6 ps on r26 (675.6
+to 762.2 ps).
+
+Trial r28: branch ends split
+----------------------------
+
+Beside r27's detailed route, trial r28 ran the tree stage with one more
+step, up to global route: each branch end whose leaves spread wider than
+80 um got a copy at each further group's centre, as the leaf split does one
+level down (6 copies). It also removed the three buffers of the branch
+that lost all its leaves (``clkbuf_3_7_*``) before the repair, which r27
+removes later with the other buffers left without a load. Its code is not
+in the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CORE_CLK
+     - r27
+     - r28
+   * - balancing: mean, spread at SS (placement)
+     - 595.1 ps, 26.1 ps
+     - 591.9 ps, 25.0 ps
+   * - after the tree repair: setup SS, hold SS, hold FF
+     - +1.6, +7.9, -23.9 ps
+     - +3.2, +19.7, +10.1 ps
+   * - global route before repair: setup SS, hold FF
+     - -236.0, -103.0 ps
+     - -97.4, -34.8 ps
+   * - global route after repair: setup SS, hold FF
+     - -59.9, +4.8 ps
+     - -90.7, -10.1 ps
+   * - top registers' spread at SS on global-route parasitics
+     - 76.7 ps
+     - 110.9 ps
+
+The long wire only moved up: the repair after the tree put a long-wire
+buffer ahead of the copy ``clkbuf_3_4_2_core_root_drive_net_split_0``,
+and that stage still took 161.1 ps on global-route parasitics. Its worst
+setup path after repair runs from ``rr_ready0`` into ``u_rr0.rr_data``
+(-90.7 ps): the port's budget counts from the reference register
+``g_ctl[1].rdata[10]``, which the constraints chose as a register at the
+mean and which hangs behind that stage and the gated ``g_ctl[1]`` subtree,
+so that it reads 739.5 ps on global-route parasitics. r28 was not taken on.
+
+What r26, r27 and r28 show together: about 200 um of clock wire without a
+repeater costs 100 to 160 ps at SS on global-route parasitics, and the
+balancing stage, which reads placement parasitics, does not see the
+difference. The next step on the tree is to level on global-route
+parasitics, or to put repeaters on clock wires well under the repair's
+length limit; and the port budgets' reference registers should come from
+groups whose arrival holds after global routing. None of these was tried.
+
+Detailed route
+==============
+
+Detailed routing started at 14:26 from ``5_grt.odb``, with 8 threads. Its
+violation counts were 22,394 after iteration 0, 5,680 and 4,402 after
+the next two, 88 by about 15:20, 10 by 15:37 and 1 by 15:55, and stayed at 1
+through the 17th iteration, when this record was committed. The ECO, the
+fix round, the final stage, sign-off and the own checks have not run on
+r27.

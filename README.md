@@ -48,11 +48,17 @@ release's layouts are not of this RTL.
 On this RTL the partition's build r25 (`runs/r25_channel_reset.rst`) gives
 SIGNOFF PASS in a whole `signoff run --record` (27 checks) and meets its
 word-clock, utilization, hold-buffer and timing targets; it misses the
-rate-mux pulse in STA by 1.1 ps. The top's build r26 is the first top of
-this RTL and of the floorplan whose channel to the banks is under 12 um
-(`runs/r26_top_reset.rst`). It reached detailed routing and has not been
-signed off. Its flow figures are in the run record, and the top's rows below still give r24's sign-off
-figures (RTL of commit 68a3a21, with the 20 um channel) where r26 has none.
+rate-mux pulse in STA by 1.1 ps. No top layout of this RTL is signed off.
+The top's build r26 (`runs/r26_top_reset.rst`), the first of this RTL and
+of the floorplan whose channel to the banks is under 12 um, was stopped in
+detailed routing with 6 violations left. Its register port's input
+registers sat on two leaves that the tree builder had hung on branch ends
+464 and 654 um away, and missed hold by 71.4 ps at FF after global route.
+Build r27 (`runs/r27_top_tree.rst`) moves such leaves to their nearest
+branch end in the tree stage: on r26's placement it repairs hold at both
+corners at global route (+4.8 ps at FF) and misses setup there by 59.9 ps
+at SS on the core reset's distribution. The top's rows below still give
+r24's sign-off figures (RTL of commit 68a3a21, with the 20 um channel).
 
 Build r24's whole `signoff run --record` ends SIGNOFF FAIL: scan_shift hold
 passes at SS and TT and misses by 7.6 ps at FF on u_ch0's PHY inputs; the
@@ -164,7 +170,11 @@ Open:
   which r24's routing made later than r23's. Moving that whole leaf was
   weighed again on r24 and no candidate fits: every move that brings it
   within 30 ps takes more setup at SS than its input paths hold, because
-  those paths carry the hold buffers placed for the late leaf.
+  those paths carry the hold buffers placed for the late leaf. The cause,
+  read on r26, is that the tree builder hangs such a leaf on a branch end
+  hundreds of um away, a branch of wire that the balancing stage levels at
+  SS only. The tree stage moves those leaves from r27 on
+  (`runs/r27_top_tree.rst`); no sign-off has read that tree yet.
   `constrained` fails on 54 register-port inputs, whose only loads in
   shift are the D pins that the shift exception covers (a `tool:` row,
   with `scripts/scan_enable_check.py` standing in). Flat timing reads
