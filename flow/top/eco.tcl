@@ -53,6 +53,44 @@ proc read_lines {file} {
   return $lines
 }
 
+# Signal and clock nets named by the detailed router's violation report,
+# which repeats three lines per violation: its type, its sources and its
+# box. Any other line stops the stage.
+proc violation_nets {file} {
+  set nets {}
+  if {![file exists $file]} {
+    error "eco: $file is missing"
+  }
+  set field 0
+  foreach line [split [read [set handle [open $file]]] \n] {
+    if {[string trim $line] eq ""} continue
+    switch $field {
+      0 { set ok [regexp {^\s*violation type: } $line] }
+      1 {
+        set ok [regexp {^\s*srcs:(.*)$} $line -> sources]
+        if {$ok} {
+          foreach source [regexp -all -inline {\S+} $sources] {
+            if {[string match net:* $source]} {
+              lappend nets [string range $source 4 end]
+            }
+          }
+        }
+      }
+      2 { set ok [regexp {^\s*bbox = } $line] }
+    }
+    if {!$ok} {
+      close $handle
+      error "eco: unexpected line in $file: $line"
+    }
+    set field [expr {($field + 1) % 3}]
+  }
+  close $handle
+  if {$field} {
+    error "eco: $file ends inside a violation"
+  }
+  return [lsort -unique $nets]
+}
+
 # Pin or port of a timing endpoint
 proc endpoint_object {name} {
   set object [get_pins -quiet $name]
@@ -1145,8 +1183,14 @@ dict for {name drop} $shift_dropped {
 }
 set shift_moved [expr {[tcl::mathop::+ {*}$shift_counts] > 0}]
 
+# The detailed route stops after a fixed number of iterations; the nets of
+# the violations it left are routed again here, with the ECO's edits
+set violation_nets [violation_nets $top_dir/reports/5_route_drc.rpt]
+puts "eco: [llength $violation_nets] nets in the detailed route's violations"
+
 # Copy the database through when there is nothing to mend
-if {![llength $plan] && !$slew_before && ![llength $shift_plan] && !$shift_moved} {
+if {![llength $plan] && !$slew_before && ![llength $shift_plan] && !$shift_moved &&
+    ![llength $violation_nets]} {
   foreach mode $eco_modes {
     foreach corner {SS FF} {
       set hold [lindex [dict get $before $mode worst hold $corner] 0]
@@ -1304,6 +1348,18 @@ foreach {cell name} [concat $added $repaired] {
       odb::dbWire_destroy [$net getWire]
       incr dropped
     }
+  }
+}
+# Drop the wires of the nets in the detailed route's violations
+foreach name $violation_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: violation net $name is not in the block"
+  }
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+    puts "eco: wires of $name dropped (routing violation)"
   }
 }
 puts "eco: wires of $dropped nets dropped"
