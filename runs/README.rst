@@ -313,7 +313,7 @@ report after global routing.
      - ``r26_top_reset.rst``
    * - r27
      - top
-     - global route (far clock leaves moved to their nearest branch end); detailed route running when recorded
+     - ECO route, not converged when recorded (2 violations in its 35th iteration); detailed route stopped after 28 iterations with 1 violation (far clock leaves moved to their nearest branch end)
      - -59.9 (flow, after global-route repair)
      - n/a
      - +4.8 (flow, FF)

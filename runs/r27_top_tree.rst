@@ -225,9 +225,68 @@ groups whose arrival holds after global routing. None of these was tried.
 Detailed route
 ==============
 
-Detailed routing started at 14:26 from ``5_grt.odb``, with 8 threads. Its
-violation counts were 22,394 after iteration 0, 5,680 and 4,402 after
-the next two, 88 by about 15:20, 10 by 15:37 and 1 by 15:55, and stayed at 1
-through the 17th iteration, when this record was committed. The ECO, the
-fix round, the final stage, sign-off and the own checks have not run on
-r27.
+The first detailed route of r27 was stopped with the session before it
+saved a database, at one violation from its 25th iteration on through its
+53rd. It ran again from ``5_grt.odb`` at commit be110ca, which stops the
+router after 28 iterations (8 threads, 4,062 s): 22,394 violations after
+iteration 0, 834 after the 3rd, 54 after the 13th, 6 after the 22nd and 1
+from the 24th on, the same counts as the first run. ``5_route_drc.rpt``
+keeps that one:
+
+* M3 Metal Spacing between ``u_rr3.u_bank0.rdata[57]`` and VSS, a box
+  3 nm wide at x = 691.665 um, y = 112.303 to 112.337 um.
+* Read on ``5_route.odb``: the VSS shape is the M3 pad of a via stack from
+  an M2 rail up to the straps (x = 691.575 to 691.665 um), and a VDD stack
+  stands beside it (x = 691.767 to 691.857 um). M3 has a 36 nm pitch,
+  18 nm width and 18 nm spacing, and the wire sits on the track at
+  691.677 um. Of the tracks between the two pads only the one at
+  691.713 um keeps 18 nm from both, and it is the track over the pin
+  ``_24955_/A2`` (an AO221x1, x = 691.704 to 691.722 um), the net's only
+  sink besides the SRAM's ``rd_out[57]``.
+
+ECO
+===
+
+The ECO stage reads the router's violation report, drops the wires of the
+nets that each violation names and routes them with its own edits (commit
+be110ca). Its timing before any edit, on the extracted parasitics of
+``5_route.odb``:
+
+* CORE_CLK port registers, 1,149: -38.5 to +41.4 ps from their mean at SS
+  and -27.0 to +28.9 ps at FF, within the 41.7 ps bound at both corners
+  (r24: 69.0 ps at FF).
+* Setup -42.0 ps at SS, hold -13.1 ps at FF (99 endpoints under 5 ps), and
+  145 pins over their slew limit, the worst ``_29954_/A2`` at 1,295.4 ps on
+  ``net13102``, which a BUFx16f long-wire buffer drives about 200 um.
+* The plan: 71 delay cells, 48 cells added or resized by slew repair.
+
+First ECO route (commit be110ca):
+
+* Its routing sessions 0 to 2 stopped on DRT-1231, each on the SE pin of a
+  scan flop on a scan-enable net that the ECO had not touched
+  (``u_rr1.rr_data[230]``, ``u_rr0.g_bank[0].data[33]``,
+  ``u_rr1.g_bank[0].data[18]``). The stage drops such a net's wires and
+  routes again.
+* Session 3 routed: 1,718 violations after iteration 0, 2 after the 3rd,
+  1 from the 5th on. The one left was M3 Metal Spacing again, and the stage
+  was stopped in its 32nd iteration.
+* A trial session loaded ``5_route.odb`` without the ECO's edits, dropped
+  the wires of 14 nets at the violation (x = 691 um) and routed again. It
+  stopped on the same DRT-1231 at ``u_rr1.rr_data[230]``, at x = 342 um: a
+  new routing session finds no access point on pins that the first
+  session had reached, so these stops do not come from the ECO's edits.
+
+Second ECO route (the commit that records this): the stage also drops the
+signal nets whose M3 guide comes within 0.7 um of the violation, 84 nets
+(201 with the ECO's own), and allows 8 such restarts instead of 3.
+
+* Sessions 0 to 2 stopped on the same three SE pins; session 3 routed.
+* Violations: 2,487 after iteration 0, 229 after the 3rd, 24 after the 9th,
+  4 from the 16th and 2 from the 29th, M2 shorts. The M3 spacing is not
+  among them. It stood at 2 in the 35th iteration when this record was
+  committed.
+
+The fix round, the final stage, GDS, sign-off and the own checks have not
+run on r27. Not tried: keeping cell pins out from under the grid's via
+stacks, whose M3 pads leave one legal M3 track between them at the
+violation, or a route that keeps the first session's access points.

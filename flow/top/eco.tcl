@@ -25,7 +25,12 @@ set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_max_cells 4
 # Delay cells at most on one partition scan input pin
 set eco_scan_max_cells 8
-set eco_route_retries 3
+# On r27 the ECO route stopped three times on pins of scan-enable nets that
+# it did not touch
+set eco_route_retries 8
+# Reach around a violation left by the detailed route, in um, within which
+# the signal nets' guides on its layer are routed again
+set eco_violation_margin 0.7
 # Slew repair on the extracted parasitics, in percent below the limit of
 # 320 ps
 set eco_slew_margin 10
@@ -53,14 +58,15 @@ proc read_lines {file} {
   return $lines
 }
 
-# Signal and clock nets named by the detailed router's violation report,
-# which repeats three lines per violation: its type, its sources and its
-# box. Any other line stops the stage.
-proc violation_nets {file} {
-  set nets {}
+# The detailed router's violation report repeats three lines per
+# violation: its type, its sources and its box. Each violation gives a list
+# of its layer, its box in microns and the nets that it names. Any other
+# line stops the stage.
+proc read_violations {file} {
   if {![file exists $file]} {
     error "eco: $file is missing"
   }
+  set violations {}
   set field 0
   foreach line [split [read [set handle [open $file]]] \n] {
     if {[string trim $line] eq ""} continue
@@ -68,6 +74,7 @@ proc violation_nets {file} {
       0 { set ok [regexp {^\s*violation type: } $line] }
       1 {
         set ok [regexp {^\s*srcs:(.*)$} $line -> sources]
+        set nets {}
         if {$ok} {
           foreach source [regexp -all -inline {\S+} $sources] {
             if {[string match net:* $source]} {
@@ -76,7 +83,14 @@ proc violation_nets {file} {
           }
         }
       }
-      2 { set ok [regexp {^\s*bbox = } $line] }
+      2 {
+        set number {(-?[0-9.]+)}
+        set ok [regexp "^\\s*bbox = \\( *$number, *$number *\\) - \\( *$number, *$number *\\) on Layer (\\S+)\\s*\$" \
+          $line -> x0 y0 x1 y1 layer]
+        if {$ok} {
+          lappend violations [list $layer [list $x0 $y0 $x1 $y1] $nets]
+        }
+      }
     }
     if {!$ok} {
       close $handle
@@ -88,7 +102,7 @@ proc violation_nets {file} {
   if {$field} {
     error "eco: $file ends inside a violation"
   }
-  return [lsort -unique $nets]
+  return $violations
 }
 
 # Pin or port of a timing endpoint
@@ -1183,14 +1197,14 @@ dict for {name drop} $shift_dropped {
 }
 set shift_moved [expr {[tcl::mathop::+ {*}$shift_counts] > 0}]
 
-# The detailed route stops after a fixed number of iterations; the nets of
-# the violations it left are routed again here, with the ECO's edits
-set violation_nets [violation_nets $top_dir/reports/5_route_drc.rpt]
-puts "eco: [llength $violation_nets] nets in the detailed route's violations"
+# The detailed route stops after a fixed number of iterations; what it
+# left is routed again here, with the ECO's edits
+set violations [read_violations $top_dir/reports/5_route_drc.rpt]
+puts "eco: [llength $violations] violations left by the detailed route"
 
 # Copy the database through when there is nothing to mend
 if {![llength $plan] && !$slew_before && ![llength $shift_plan] && !$shift_moved &&
-    ![llength $violation_nets]} {
+    ![llength $violations]} {
   foreach mode $eco_modes {
     foreach corner {SS FF} {
       set hold [lindex [dict get $before $mode worst hold $corner] 0]
@@ -1350,17 +1364,52 @@ foreach {cell name} [concat $added $repaired] {
     }
   }
 }
-# Drop the wires of the nets in the detailed route's violations
-foreach name $violation_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: violation net $name is not in the block"
+# Drop the wires of the nets that each violation left by the detailed
+# route names, and of the signal nets whose route guide on the violation's
+# layer comes within the margin of it. Rerouting the named nets alone put
+# them back in place: on r27 the one violation left, an M3 wire of
+# u_rr3.u_bank0.rdata[57] 3 nm from a VSS via stack, came back in the ECO's
+# route and held through 28 iterations. A guide spans one routing cell, so
+# this is the local competition for the layer's tracks.
+set units [$block getDbUnitsPerMicron]
+foreach violation $violations {
+  lassign $violation layer box names
+  lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+  set reach [expr {round($eco_violation_margin * $units)}]
+  set x0 [expr {$x0 - $reach}]
+  set x1 [expr {$x1 + $reach}]
+  set y0 [expr {$y0 - $reach}]
+  set y1 [expr {$y1 + $reach}]
+  set local {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: violation net $name is not in the block"
+    }
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      lappend local $net
+    }
   }
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr dropped
-    puts "eco: wires of $name dropped (routing violation)"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      if {[[$guide getLayer] getName] eq $layer && [$rect xMin] <= $x1 && [$rect xMax] >= $x0 &&
+          [$rect yMin] <= $y1 && [$rect yMax] >= $y0} {
+        lappend local $net
+        break
+      }
+    }
   }
+  set count 0
+  foreach net $local {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+      incr count
+    }
+  }
+  puts "eco: violation on $layer at $box: wires of $count nets dropped"
 }
 puts "eco: wires of $dropped nets dropped"
 global_route -end_incremental

@@ -57,8 +57,15 @@ registers sat on two leaves that the tree builder had hung on branch ends
 Build r27 (`runs/r27_top_tree.rst`) moves such leaves to their nearest
 branch end in the tree stage: on r26's placement it repairs hold at both
 corners at global route (+4.8 ps at FF) and misses setup there by 59.9 ps
-at SS on the core reset's distribution. The top's rows below still give
-r24's sign-off figures (RTL of commit 68a3a21, with the 20 um channel).
+at SS on the core reset's distribution. On its routed database, as the ECO
+stage reads it on extracted parasitics, the CORE_CLK port registers lie
+within 41.4 ps of their mean at SS and 28.9 ps at FF, inside the 41.7 ps
+bound. Its detailed route, which stops after 28
+iterations, left one M3 spacing violation beside a grid via stack, and the
+ECO's route, which routes that violation's nets again, had not converged
+(2 M2 shorts) when r27 was recorded; the fix round, GDS and sign-off have
+not run on it. The top's rows below still give r24's sign-off figures (RTL
+of commit 68a3a21, with the 20 um channel).
 
 Build r24's whole `signoff run --record` ends SIGNOFF FAIL: scan_shift hold
 passes at SS and TT and misses by 7.6 ps at FF on u_ch0's PHY inputs; the
