@@ -18,6 +18,11 @@ test-model:
 test-taps5:
 	scripts/run_taps5.sh
 
+# The ECO stage's reader of the router's violation report
+.PHONY: test-violation-report
+test-violation-report:
+	scripts/test_violation_report.sh
+
 # Testbench and mutants at each level
 bench-top:
 	signoff run signoff/dqrx_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/top
@@ -75,7 +80,7 @@ reset-reach:
 	scripts/reset_reach_check.py dqrx_top --work $(BUILD)/reset_reach/dqrx_top
 
 # Everything that CI runs
-ci: test-model test-taps5 test-scan-enable reset-reach bench-top bench-checks bench-channel coverage four-state early-channel \
+ci: test-model test-taps5 test-scan-enable test-violation-report reset-reach bench-top bench-checks bench-channel coverage four-state early-channel \
   check-floorplan-channel early-top
 
 # Hand-off views of both levels and the PHY, then the check for every required file

@@ -253,7 +253,9 @@ make -j 3 --output-sync=target ci
 
 This runs the model's self-checks, the five-tap model comparison
 (`scripts/run_taps5.sh`), the scan-enable check on a good and an inverted
-case (`make test-scan-enable`), the reset reach check on the RTL of both
+case (`make test-scan-enable`), the ECO stage's reader of the router's
+violation report on a good and three broken cases
+(`make test-violation-report`), the reset reach check on the RTL of both
 levels and on a good and a bad case (`make reset-reach`), `signoff run --only lock,design,bench,mutants` at
 both levels, the testbench with the handshake checks bound into the
 register port (`make bench-checks`), sign-off's coverage check on the
