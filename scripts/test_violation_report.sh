@@ -1,14 +1,14 @@
 #!/bin/sh
 # The ECO stage's reader of the detailed router's violation report, taken
-# from flow/top/eco.tcl or the file given, on a good report, two broken
+# from flow/top/eco_route.tcl or the file given, on a good report, two broken
 # ones and a missing one
-# Usage: scripts/test_violation_report.sh [eco.tcl]
+# Usage: scripts/test_violation_report.sh [eco_route.tcl]
 set -e
 cd "$(dirname "$0")/.."
 
 out=build/tests/violation_report
 mkdir -p $out
-source_file=${1:-flow/top/eco.tcl}
+source_file=${1:-flow/top/eco_route.tcl}
 awk '/^proc read_violations /,/^}/' "$source_file" > $out/reader.tcl
 if ! grep -q '^proc read_violations ' $out/reader.tcl; then
   echo "test_violation_report: FAIL, no read_violations in $source_file"

@@ -7,6 +7,7 @@
 # move the scan clocks as the balancing stage does, on the routed layout.
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set eco_script [info script]
 set eco_dir $top_dir/eco
 
@@ -25,12 +26,6 @@ set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_max_cells 4
 # Delay cells at most on one partition scan input pin
 set eco_scan_max_cells 8
-# On r27 the ECO route stopped three times on pins of scan-enable nets that
-# it did not touch
-set eco_route_retries 8
-# Reach around a violation left by the detailed route, in um, within which
-# the signal nets' guides on its layer are routed again
-set eco_violation_margin 0.7
 # Slew repair on the extracted parasitics, in percent below the limit of
 # 320 ps
 set eco_slew_margin 10
@@ -56,53 +51,6 @@ proc read_lines {file} {
   set lines [split [string trim [read $handle]] \n]
   close $handle
   return $lines
-}
-
-# The detailed router's violation report repeats three lines per
-# violation: its type, its sources and its box. Each violation gives a list
-# of its layer, its box in microns and the nets that it names. Any other
-# line stops the stage.
-proc read_violations {file} {
-  if {![file exists $file]} {
-    error "eco: $file is missing"
-  }
-  set violations {}
-  set field 0
-  foreach line [split [read [set handle [open $file]]] \n] {
-    if {[string trim $line] eq ""} continue
-    switch $field {
-      0 { set ok [regexp {^\s*violation type: } $line] }
-      1 {
-        set ok [regexp {^\s*srcs:(.*)$} $line -> sources]
-        set nets {}
-        if {$ok} {
-          foreach source [regexp -all -inline {\S+} $sources] {
-            if {[string match net:* $source]} {
-              lappend nets [string range $source 4 end]
-            }
-          }
-        }
-      }
-      2 {
-        set number {(-?[0-9.]+)}
-        set ok [regexp "^\\s*bbox = \\( *$number, *$number *\\) - \\( *$number, *$number *\\) on Layer (\\S+)\\s*\$" \
-          $line -> x0 y0 x1 y1 layer]
-        if {$ok} {
-          lappend violations [list $layer [list $x0 $y0 $x1 $y1] $nets]
-        }
-      }
-    }
-    if {!$ok} {
-      close $handle
-      error "eco: unexpected line in $file: $line"
-    }
-    set field [expr {($field + 1) % 3}]
-  }
-  close $handle
-  if {$field} {
-    error "eco: $file ends inside a violation"
-  }
-  return $violations
 }
 
 # Pin or port of a timing endpoint
@@ -722,13 +670,14 @@ if {[info exists ::env(TOP_ECO_ROUTE)]} {
   top_load $::env(TOP_ECO_ROUTE)
   set_routing_layers -signal $bottom_routing_layer-$top_routing_layer \
     -clock $bottom_clock_layer-$top_routing_layer
-  detailed_route -output_drc $top_dir/reports/5_eco_drc.rpt -save_guide_updates -verbose 1
+  set drc $::env(TOP_ECO_DRC)
+  detailed_route -output_drc $drc -save_guide_updates -droute_end_iter $eco_route_end_iter -verbose 1
 
   # Diodes for what routing left over, then route again
   set rounds 0
-  while {[check_antennas -report_file $top_dir/reports/5_eco_antennas.rpt] && $rounds < 3} {
+  while {[check_antennas -report_file [regsub {_drc\.rpt$} $drc _antennas.rpt]] && $rounds < 3} {
     repair_antennas
-    detailed_route -output_drc $top_dir/reports/5_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $drc -droute_end_iter $eco_route_end_iter -verbose 1
     incr rounds
   }
   puts "eco: antenna repair rounds after routing $rounds"
@@ -740,7 +689,7 @@ if {[info exists ::env(TOP_ECO_ROUTE)]} {
   set violations [drt::detailed_route_num_drvs]
   puts "eco: routing violations $violations"
   if {$violations} {
-    error "eco: $violations routing violations after the ECO, see $top_dir/reports/5_eco_drc.rpt"
+    error "eco: $violations routing violations after the ECO, see $drc"
   }
   write_db $::env(TOP_ECO_ROUTED)
   exit
@@ -1364,85 +1313,23 @@ foreach {cell name} [concat $added $repaired] {
     }
   }
 }
-# Drop the wires of the nets that each violation left by the detailed
-# route names, and of the signal nets whose route guide on the violation's
-# layer comes within the margin of it. Rerouting the named nets alone put
-# them back in place: on r27 the one violation left, an M3 wire of
-# u_rr3.u_bank0.rdata[57] 3 nm from a VSS via stack, came back in the ECO's
-# route and held through 28 iterations. A guide spans one routing cell, so
-# this is the local competition for the layer's tracks.
-set units [$block getDbUnitsPerMicron]
-foreach violation $violations {
-  lassign $violation layer box names
-  lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
-  set reach [expr {round($eco_violation_margin * $units)}]
-  set x0 [expr {$x0 - $reach}]
-  set x1 [expr {$x1 + $reach}]
-  set y0 [expr {$y0 - $reach}]
-  set y1 [expr {$y1 + $reach}]
-  set local {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: violation net $name is not in the block"
-    }
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      lappend local $net
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    foreach guide [$net getGuides] {
-      set rect [$guide getBox]
-      if {[[$guide getLayer] getName] eq $layer && [$rect xMin] <= $x1 && [$rect xMax] >= $x0 &&
-          [$rect yMin] <= $y1 && [$rect yMax] >= $y0} {
-        lappend local $net
-        break
-      }
-    }
-  }
-  set count 0
-  foreach net $local {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-      incr count
-    }
-  }
-  puts "eco: violation on $layer at $box: wires of $count nets dropped"
-}
+# Move the cells off the violations that the detailed route left, and drop
+# the wires of their nets
+lassign [clear_violations $block $violations $eco_violation_margin] moved count
+incr dropped $count
+puts "eco: [llength $violations] violations left by the detailed route: [llength $moved] cells moved, wires of $count nets dropped"
 puts "eco: wires of $dropped nets dropped"
 global_route -end_incremental
 
-# Route the edited database. On a routed block the router can stop with
-# DRT-1231 on a pin of a net that the ECO did not touch: drop that net's
-# wires too and route again.
+# Route the edited database
+lassign [route_edits $block $eco_dir $top_dir/reports/5_eco_drc.rpt $eco_route_retries $eco_violation_rounds \
+  $eco_violation_margin] log count more
+incr dropped $count
+lappend moved {*}$more
 set routed $eco_dir/routed.odb
-for {set attempt 0} {1} {incr attempt} {
-  write_db $eco_dir/edited.odb
-  if {[run_session route_$attempt [list TOP_ECO_ROUTE=$eco_dir/edited.odb TOP_ECO_ROUTED=$routed]]} {
-    break
-  }
-  set log [read [set handle [open $eco_dir/route_$attempt.log]]]
-  close $handle
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin] ||
-      $attempt == $eco_route_retries} {
-    error "eco: routing failed, see $eco_dir/route_$attempt.log"
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error "eco: $pin has no access point and no wires to drop"
-  }
-  odb::dbWire_destroy [[$iterm getNet] getWire]
-  incr dropped
-  puts "eco: $pin has no access point, wires of [[$iterm getNet] getName] dropped"
-}
-file delete $eco_dir/edited.odb
-set log [read [set handle [open $eco_dir/route_$attempt.log]]]
-close $handle
 if {![regexp {eco: antenna repair rounds after routing (\d+)} $log -> rounds] ||
     ![regexp {eco: routing violations (\d+)} $log -> violations]} {
-  error "eco: $eco_dir/route_$attempt.log lacks the routing summary"
+  error "eco: the last routing session's log lacks the routing summary"
 }
 
 # Time every mode on the routed result
@@ -1483,6 +1370,9 @@ foreach mode $eco_modes {
   }
 }
 set routing "routing: $violations violations, $dropped nets rerouted, $rounds antenna repair rounds"
+if {[llength $moved]} {
+  append routing ", cells moved off violations: [join $moved {, }]"
+}
 foreach {cell reason} $repaired {
   lappend lines "  [$cell getName] [[$cell getMaster] getName], $reason"
 }

@@ -1,6 +1,7 @@
 # Top-level fix round on the routed ECO database
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set fix_script [info script]
 set fix_dir $top_dir/fix
 set eco_script [file join [file dirname [info script]] eco.tcl]
@@ -297,12 +298,16 @@ foreach net $drop_nets {
   }
 }
 global_route -end_incremental
-write_db $fix_dir/edited.odb
-lappend lines "routing: wires of $dropped nets dropped"
 
-# Route in the ECO's routing session
-run_session route $eco_script [list TOP_ECO_ROUTE=$fix_dir/edited.odb TOP_ECO_ROUTED=$fix_dir/routed.odb]
-file delete $fix_dir/edited.odb
+# Route in the ECO's routing sessions
+lassign [route_edits $block $fix_dir $top_dir/reports/5_fix_drc.rpt $eco_route_retries $eco_violation_rounds \
+  $eco_violation_margin] log count moved
+incr dropped $count
+set line "routing: wires of $dropped nets dropped"
+if {[llength $moved]} {
+  append line ", cells moved off violations: [join $moved {, }]"
+}
+lappend lines $line
 
 # Time the result and stop on hold misses, or on setup made worse
 set after [time_modes after $fix_dir/routed.odb]
