@@ -210,7 +210,8 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/eco.md5
 	  TOP_SHIFT_LIB_FAST=$(word 2,$(TOP_SHIFT_VIEWS)),,8)
 
 # Second round on the routed ECO result: repeaters on long band nets over
-# the slew bound, and setup repair at SS, routed incrementally
+# the slew bound, and buffer runs bypassed on paths that miss setup at SS,
+# routed incrementally
 fix-top: $(TOP_DIR)/5_fix.odb
 
 $(TOP_DIR)/5_fix.odb: $(TOP_DIR)/5_eco.odb $(TOP_DIR)/stamps/fix.md5

@@ -12,7 +12,112 @@ set fix_slew_margin 10
 set fix_repeater_cell BUFx16f_ASAP7_75t_R
 set fix_repeater_length 100.0
 set fix_setup_margin 5
+# Buffer runs bypassed on the paths that miss setup: the endpoints read,
+# the hold margin at the moved load in ps, and the largest span of a run
+# with its driver and load, in um
+set fix_bypass_ends 1000
+set fix_bypass_hold_margin 5
+set fix_bypass_span 20.0
 set fix_modes {high_rate low_rate}
+
+# Runs of buffers on the paths that miss setup at SS: two or more buffers in
+# a row, each driving the next alone, which hold repair and rebuffering left
+# on a path that now misses. Each run within the span is bypassed: its last
+# load moves to the run's input net, and the run's cells and nets go. A load
+# whose worst hold slack then falls under the hold margin goes back, and its
+# run stays. The moved load has no extracted wire on its new net until the
+# route: the runs are short, and the timing after routing checks hold.
+# Returns the changed nets and report lines. On r27's ECO input a run of six
+# buffers after the core reset's synchronizer took 86 ps at SS from the
+# path into u_rr3.drop_count, while its load kept 9.7 ps of hold at FF
+# without it.
+proc bypass_buffer_runs {block setup_margin hold_margin max_ends span_limit} {
+  set runs [dict create]
+  foreach end [find_timing_paths -path_delay max -corner SS -group_path_count $max_ends \
+      -endpoint_path_count 1 -slack_max $setup_margin] {
+    set run {}
+    foreach point [get_property $end points] {
+      set pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$pin eq "NULL" || ![$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      set net [$pin getNet]
+      set single [expr {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]}]
+      if {$single && [string match BUFx* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend run $inst
+        continue
+      }
+      if {[llength $run] >= 2} {
+        dict set runs [[lindex $run 0] getName] $run
+      }
+      set run {}
+    }
+  }
+
+  set changed {}
+  set lines {}
+  dict for {first run} $runs {
+    set head [lindex $run 0]
+    set tail [lindex $run end]
+    set in_net [[$head findITerm A] getNet]
+    set out_net [[$tail findITerm Y] getNet]
+    set load {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $tail} {
+        set load $iterm
+      }
+    }
+    if {$in_net eq "NULL" || $load eq {}} continue
+    # Only runs that stay within the span: a longer run holds long-wire
+    # buffers, which the bypass would swap for an unbuffered wire
+    set box [[$load getInst] getBBox]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    set driver [$in_net getFirstOutput]
+    set cells $run
+    if {$driver ne "NULL"} {
+      lappend cells [$driver getInst]
+    }
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set span [expr {($x1 - $x0 + $y1 - $y0) / double([$block getDbUnitsPerMicron])}]
+    if {$span > $span_limit} continue
+    set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+    set before [get_property [get_pins $load_name] slack_min]
+    $load disconnect
+    $load connect $in_net
+    set hold [get_property [get_pins $load_name] slack_min]
+    set names [lmap inst $run {$inst getName}]
+    if {$hold < $hold_margin} {
+      $load disconnect
+      $load connect $out_net
+      lappend lines [format "  kept %s: hold at %s %.1f ps without it" [join $names " "] $load_name $hold]
+      continue
+    }
+    foreach inst $run {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ne $in_net} {
+          lappend nets $net
+        }
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      foreach net [lsort -unique $nets] {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    lappend changed $in_net
+    lappend lines [format "  bypassed %s (%.1f um): hold at %s %.1f ps, was %.1f ps" [join $names " "] $span $load_name $hold $before]
+  }
+  return [list $changed $lines]
+}
 
 proc read_lines {file} {
   set handle [open $file]
@@ -224,15 +329,22 @@ foreach corner {SS FF} {
 }
 lappend lines "slew over [format %.0f $bound] ps at SS after, new nets estimated on $bottom_routing_layer: [expr {[llength [slew_pins $bound]] / 2}] pins"
 
-# Setup at SS by sizing and buffering on the extracted wires
-lappend lines [format "setup at SS in high_rate before repair: %.1f ps" [worst max SS]]
-# Buffer removal is left out: it merges the global routes of the removed
-# buffer's two nets at its pins, and on a routed ECO result whose routes for
-# some nets no longer reach every pin (build r24: GRT-0703, RSZ-0074 on
-# net11918) the repair stops there. Without it the same repair ran through
-# on that database in a trial (-17.2 to +6.5 ps at SS in high_rate).
-repair_timing -setup -setup_margin $fix_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-lappend lines [format "setup at SS in high_rate after repair: %.1f ps, hold at FF %.1f ps" [worst max SS] [worst min FF]]
+# Setup at SS on the extracted wires: the buffer runs on the failing paths.
+# repair_timing is left out: on r27's routed database with the ECO's SLVT
+# twins, after the bypass, it took the worst setup at SS from -30.7 to
+# -111.4 ps in a trial, since each net that it touches loses its extracted
+# wire for the estimate on the most resistive layer, and the misses lie on
+# long-wire nets.
+lappend lines [format "setup at SS in high_rate before the bypass: %.1f ps" [worst max SS]]
+lassign [bypass_buffer_runs $block $fix_setup_margin $fix_bypass_hold_margin $fix_bypass_ends $fix_bypass_span] \
+  bypassed bypass_lines
+lappend lines {*}$bypass_lines
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $fix_dir/before.spef
+}
+lappend lines [format "setup at SS in high_rate after %d buffer runs bypassed: %.1f ps, hold at FF %.1f ps" \
+  [llength $bypassed] [worst max SS] [worst min FF]]
 
 # Cells that the fix added or resized
 set edited {}
@@ -279,7 +391,7 @@ top_check_supply
 # Drop the wires of the nets that the edited cells join, and of the nets
 # whose pins changed, such as the input net of a buffer that repair removed
 set dropped 0
-set drop_nets {}
+set drop_nets $bypassed
 foreach inst $edited {
   foreach iterm [$inst getITerms] {
     lappend drop_nets [$iterm getNet]
