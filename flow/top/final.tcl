@@ -13,15 +13,16 @@ if {[catch {check_placement -verbose} message]} {
   error "top: check_placement failed after fill: $message"
 }
 
-# Stop on open nets, and count routing violations
+# Stop on open nets, and count the routing violations of the last detailed
+# route, the fix round's
 if {![design_is_routed]} { error "top: the design has unrouted nets" }
-set drc_file $top_dir/reports/5_eco_drc.rpt
-set violations 0
-if {[file exists $drc_file]} {
-  set handle [open $drc_file]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
+set drc_file $top_dir/reports/5_fix_drc.rpt
+if {![file exists $drc_file]} {
+  error "top: $drc_file is missing"
 }
+set handle [open $drc_file]
+set violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
 set file [open $top_dir/reports/6_final.rpt w]
 puts $file "routing violations $violations"
 close $file
