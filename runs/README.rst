@@ -313,11 +313,11 @@ report after global routing.
      - ``r26_top_reset.rst``
    * - r27
      - top
-     - ECO route, not converged when recorded (2 violations in its 35th iteration); detailed route stopped after 28 iterations with 1 violation (far clock leaves moved to their nearest branch end)
-     - -59.9 (flow, after global-route repair)
-     - n/a
-     - +4.8 (flow, FF)
+     - GDS and sign-off in three ``--only`` runs (ECO moves a cell off a grid via stack and routes clean; fix round bypasses a buffer run; FAIL: slack, electrical)
+     - -28.7 (sign-off, 177 endpoints)
+     - -2,086
+     - -0.9 (1 endpoint; scan_shift -16.2 at FF_shift)
      - 0
-     - n/a
-     - n/a
+     - 0 (sign-off drc)
+     - 5,923 (layout metrics)
      - ``r27_top_tree.rst``

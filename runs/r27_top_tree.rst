@@ -8,7 +8,10 @@ placement unchanged, their stamps equal). The tree stage moves each
 core-clock leaf whose branch end lies more than 60 um further than the
 nearest branch end (``flow/top/rehome_leaves.tcl``), and the balancing
 stage rounds the buffer count of the partitions' pin chains and reports the
-tree at FF.
+tree at FF. The later stages ran on that tree: detailed route at commit
+be110ca, then ``make gds-top`` with r27 as ``build/dqrx_top``, the ECO at
+commit cfe6ef7 and the fix round, final stage and GDS at commit 82bfe8f.
+Sign-off and the own checks read that GDS at the commit that records this.
 
 Tree
 ====
@@ -276,17 +279,192 @@ First ECO route (commit be110ca):
   new routing session finds no access point on pins that the first
   session had reached, so these stops do not come from the ECO's edits.
 
-Second ECO route (the commit that records this): the stage also drops the
-signal nets whose M3 guide comes within 0.7 um of the violation, 84 nets
-(201 with the ECO's own), and allows 8 such restarts instead of 3.
+Second ECO route (commit 7cd319f): the stage also dropped the signal nets
+whose M3 guide comes within 0.7 um of the violation, 84 nets (201 with the
+ECO's own), and allowed 8 such restarts instead of 3.
 
 * Sessions 0 to 2 stopped on the same three SE pins; session 3 routed.
 * Violations: 2,487 after iteration 0, 229 after the 3rd, 24 after the 9th,
-  4 from the 16th and 2 from the 29th, M2 shorts. The M3 spacing is not
-  among them. It stood at 2 in the 35th iteration when this record was
-  committed.
+  4 from the 16th and 2 from the 29th, M2 shorts. The M3 spacing was not
+  among them. It stood at 2 in its 43rd iteration when the session ended.
 
-The fix round, the final stage, GDS, sign-off and the own checks have not
-run on r27. Not tried: keeping cell pins out from under the grid's via
-stacks, whose M3 pads leave one legal M3 track between them at the
-violation, or a route that keeps the first session's access points.
+Third ECO route (commit cfe6ef7). The cell whose pin lies in the
+violation's reach moves out of it: ``clear_violations`` in
+``flow/top/eco_route.tcl`` puts a placement blockage over the reach
+(0.7 um) in the cell's row, legalizes that cell alone and drops the wires of
+its nets and of the violation's nets. A route that still ends with
+violations gets the same treatment up to twice, and each detailed route of
+the edits stops after 28 iterations.
+
+* Trial on ``5_route.odb`` without the ECO's edits: ``_24955_`` moved
+  2.5 um to x = 693.900 um, 6 nets dropped with the three SE-pin nets
+  above; the route (8 threads) read 592 violations after iteration 0 and
+  none after the 7th, in 24 min 44 s.
+* The stage: 71 delay cells and 48 cells of slew repair, ``_24955_`` moved
+  as in the trial, 123 nets dropped. Sessions 0 to 2 stopped on DRT-1231 on
+  the same three SE pins; session 3 routed clean: 2,155 violations after
+  iteration 0, 32 after the 5th, 2 after the 9th, none after the 11th (41 min
+  37 s, 8 threads). The stage took 6,704 s in all.
+
+``reports/5_eco.rpt``, extracted parasitics, each mode in a session of its
+own at both corners (high_rate and low_rate read the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After
+   * - Setup at SS
+     - -41.96 ps
+     - -42.65 ps
+   * - Hold at FF
+     - -13.07 ps (99 endpoints under 5 ps)
+     - -1.42 ps (24 under 5 ps, all in u_rr3)
+   * - Pins over the slew limit
+     - 145
+     - 12, worst ``wire11872/A`` 1,082.3 ps at SS
+   * - CORE_CLK port registers from their mean
+     - -38.5 to +41.4 ps at SS, -27.0 to +28.9 ps at FF
+     - -38.3 to +41.4 ps at SS, -26.9 to +29.0 ps at FF
+
+Setup at SS, read on the ECO's input with its extraction
+(``vt_low_rate.odb``):
+
+* The worst path, -42.0 ps into ``u_rr3.drop_count[0]``, starts at the core
+  reset's synchronizer ``u_rst_core.sync``. Six buffers follow it within
+  4.4 um (hold and rebuffer cells, 86 ps at SS), then long-wire buffers
+  across the die. Without those six, the load ``_29954_/A1`` keeps 9.7 ps of
+  hold at FF (58.3 ps with them).
+* With them bypassed, the worst is -30.7 ps, from the port ``rr_ready0``
+  into ``u_rr0.rr_data[161]``. Its capture clock arrives at 520.3 ps at SS,
+  behind the gate ``u_rr0.u_out_icg``, while the port's budget counts from
+  650.6 ps, the reference register's arrival. The failing endpoints are
+  the ``rr_data`` registers of u_rr0 behind that gate (13 leaves), a few of
+  u_rr1, the reset's paths into ``u_rr3.drop_count`` and five register-port
+  read-data registers ``u_regs.part_rdata``; repair_timing counted 271
+  endpoints under its 5 ps margin.
+* repair_timing after the bypass took the estimate to -111.4 ps. Each net
+  that it touches is estimated on M2 instead of its extracted wire, and the
+  misses lie on long-wire nets.
+
+Fix round
+=========
+
+The fix round (commit 82bfe8f) now bypasses short buffer runs on the paths
+that miss setup at SS and no longer runs repair_timing; its routing shares
+the ECO's restarts and violation rounds. ``reports/5_fix.rpt``, extracted
+parasitics, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (high_rate and low_rate alike)
+     - Before (5_eco.odb)
+     - After (5_fix.odb)
+   * - Setup at SS
+     - -42.6 ps
+     - -30.3 ps
+   * - Hold at SS and FF
+     - +20.5 ps and -1.4 ps
+     - +8.3 ps and -1.4 ps
+   * - Pins over the slew limit
+     - 12
+     - 6
+
+* The bypass took the six buffers after ``u_rst_core.sync`` out (4.4 um);
+  the load ``_29954_/A1`` read 8.7 ps of hold at FF without them.
+* Five repeaters (BUFx16f) split long two-pin scan feeds in the port band.
+* Left: ``net24861``, a net of the ECO's slew repair with five loads, reads
+  1,082.3 ps at ``wire11872/A``; the round splits only two-pin nets.
+* Routing: sessions 0 and 1 stopped on DRT-1231 on the SE pins of
+  ``u_rr0.g_bank[0].data[33]`` and ``u_rr1.g_bank[0].data[18]``; session 2
+  routed clean. The stage took 3,653 s, the final stage 687 s.
+
+The final layout: ``runs/dqrx_top_r27_route.png`` (the picture of
+``make gds-top``, reduced to 128 colours).
+
+Own checks
+==========
+
+On the final layout of r27 with partition r25, at the commit that records
+this:
+
+* ``make scan-enable-top``: pass (6,850 top scan flops, 231 buffers on
+  scan_en; the partition's 8,411 flops, 145 buffers).
+* ``make check-floorplan-top``: pass.
+* ``make phy-timing``: pass in both rates at SS and FF.
+* ``make scan-sim-top``: 36 of 36 chains shift, 30,426 bits compared, no
+  mismatch (1,004 s).
+* ``scripts/layout_metrics.tcl``: utilization 51.30% against 52%, SLVT
+  share 10.08% (4,244 of 42,113 standard cells).
+* ``scripts/sram_clock_gates.tcl``: 10 of 10 SRAM clock pins behind a gate.
+* ``scripts/hold_buffer_table.tcl``: 9,114 hold buffers and delay cells
+  (r24: 7,499).
+* ``scripts/flat_timing.sh`` (``make own-checks-top`` fails on it, 4 misses
+  at SS and 1 at FF):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode, corner
+       - Setup WNS
+       - Hold WNS
+       - Core-clock insertion and skew
+     * - high_rate and low_rate, SS
+       - -33.2 ps (234 endpoints); -8.0 ps on the core reset's
+         ``max_delay`` into ``u_ch3/u_ctrl/u_rst_core_flush``
+       - +8.3 ps
+       - 715.4 ps and 159.4 ps (against 600 ps and 100 ps)
+     * - high_rate and low_rate, FF
+       - +122.7 ps
+       - -21.3 ps (340 endpoints), atom paths from the partitions into
+         the banks of the read-return units, such as
+         ``u_ch3/u_gearbox/atom_data[239]`` into
+         ``u_rr3.g_bank[0].data[239]``
+       - 476.5 ps and 98.9 ps
+     * - scan_shift, SS and FF
+       - pass
+       - -16.5 ps (2 endpoints) and -30.9 ps (6 endpoints)
+       - n/a
+
+  Word clocks through the hierarchy: 403.3 ps of insertion and 35.4 ps of
+  skew at SS, inside 420 ps and 80 ps.
+* ``make idle-power`` (top r27, partition r25): idle cell power 10.21% of
+  full load (18.412 of 180.354 mW) against 15%; the clock trees up to the
+  ICGs, the ICGs and the muxes take 6.91% against their 5%, so the target
+  fails on that group (r23 with r19: 9.67% and 6.35%).
+
+Sign-off
+========
+
+``signoff run signoff/dqrx_top.toml`` (sign-off 1.6d) read r27's GDS with
+partition r25 in ``--only`` runs that split the checks: the function
+checks, DRC alone (341 of 1,701 windows, the tool's draw), and the rest
+with ``--record``. None of them is a whole run, so none gives a verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r27
+   * - lock, design, bench, coverage, mutants, size
+     - pass (synth_cells 26,048)
+   * - gatesim, equiv, rtl, structure, crossings, placement, grid, power,
+       parasitics, corners, ir, lvs, macros, drc
+     - pass
+   * - ``slack``, setup in high_rate and low_rate
+     - -28.7 ps at SS on 177 of 18,351 endpoints (2.086 ns in all),
+       ``rr_ready0`` into ``u_rr0.rr_data[161]``; TT +70.7 ps, FF
+       +119.5 ps
+   * - ``slack``, hold in high_rate and low_rate
+     - -0.9 ps at FF on 1 of 18,342 endpoints, ``u_ch3/atom_data[239]``
+       into ``u_rr3.g_bank[0].data[239]``; SS +8.3 ps, TT +12.8 ps
+   * - ``slack``, scan_shift
+     - setup passes; hold +9.2 ps at SS_shift, -7.3 ps at TT_shift (74
+       endpoints), -16.2 ps at FF_shift (1,020 endpoints: 1,016 PHY inputs
+       of the four partitions, three ``phy_valid`` among them, and
+       ``scan_in[33]`` into ``u_rr0.g_bank[0].data[151]``, -8.8 ps)
+   * - ``electrical``
+     - slew over 320 ps on 6 pins at SS and 5 at TT and FF in every mode,
+       the loads of ``net24861`` (``wire11872/A`` 904.5 ps at SS)

@@ -49,32 +49,24 @@ On this RTL the partition's build r25 (`runs/r25_channel_reset.rst`) gives
 SIGNOFF PASS in a whole `signoff run --record` (27 checks) and meets its
 word-clock, utilization, hold-buffer and timing targets; it misses the
 rate-mux pulse in STA by 1.1 ps. No top layout of this RTL is signed off.
-The top's build r26 (`runs/r26_top_reset.rst`), the first of this RTL and
-of the floorplan whose channel to the banks is under 12 um, was stopped in
-detailed routing with 6 violations left. Its register port's input
-registers sat on two leaves that the tree builder had hung on branch ends
-464 and 654 um away, and missed hold by 71.4 ps at FF after global route.
-Build r27 (`runs/r27_top_tree.rst`) moves such leaves to their nearest
-branch end in the tree stage: on r26's placement it repairs hold at both
-corners at global route (+4.8 ps at FF) and misses setup there by 59.9 ps
-at SS on the core reset's distribution. On its routed database, as the ECO
-stage reads it on extracted parasitics, the CORE_CLK port registers lie
-within 41.4 ps of their mean at SS and 28.9 ps at FF, inside the 41.7 ps
-bound. Its detailed route, which stops after 28
-iterations, left one M3 spacing violation beside a grid via stack, and the
-ECO's route, which routes that violation's nets again, had not converged
-(2 M2 shorts) when r27 was recorded; the fix round, GDS and sign-off have
-not run on it. The top's rows below still give r24's sign-off figures (RTL
-of commit 68a3a21, with the 20 um channel).
+The top's build r27 (`runs/r27_top_tree.rst`), the first of this RTL to
+reach GDS, moves far clock leaves to their nearest branch end in the tree
+stage. Its ECO moves a cell whose pin sat under the only free M3 track
+between two grid via stacks and routes clean, and its fix round bypasses
+a run of six hold and rebuffer cells after the core reset's synchronizer.
+r27's sign-off ran as three `--only` runs that together cover every
+check: DRC, LVS, IR, routing, equivalence, gate-level simulation and the
+function checks pass. It fails on `slack`: setup -28.7 ps at SS on 177
+endpoints, the `rr_data` registers of u_rr0 behind their clock gate,
+whose clock arrives 130 ps before the reference of the `rr_ready0`
+budget; hold -0.9 ps at FF on one atom path into u_rr3; and scan_shift
+hold at TT_shift and FF_shift on the partitions' PHY inputs. It fails on
+`electrical` on six loads of one net that the ECO's slew repair left at
+904.5 ps. CLOCKS_TEXT Every item found failing stands in `signoff/pending`
+with its figure.
 
-Build r24's whole `signoff run --record` ends SIGNOFF FAIL: scan_shift hold
-passes at SS and TT and misses by 7.6 ps at FF on u_ch0's PHY inputs; the
-functional hold misses by 2.6 ps at FF on three register-port inputs; the
-CORE_CLK port registers reach 69.0 ps from their mean at FF and 41.8 ps at
-SS; and `constrained` fails on the register-port inputs, whose hold the
-shift exception cuts. Setup, slew, DRC, LVS, IR and the other checks pass.
-Every item found failing stands in `signoff/pending` with its figure, each
-row naming only the items it lists.
+The top's rows below give r27's figures where r27 has them, and r24's
+(RTL of commit 68a3a21, with the 20 um channel) where they say so.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -92,24 +84,24 @@ row naming only the items it lists.
 | Core-clock insertion and skew in the partition, from its pin, SS | 330 ps and 50 ps (its share) | 303.8 ps and 36.4 ps (r25; r19: 295.2 ps and 30.7 ps) | `scripts/clock_tree_report.tcl` |
 | Rate-mux low phase, SS and FF | at least 458 ps | 456.95 ps and 456.93 ps behind the test mux (r25, STA on extracted parasitics; r19: 456.43 and 456.47 ps; r13: 458.11 and 458.26 ps) | `scripts/rate_mux_pulse.tcl` |
 | Rate-switch netlist simulation, 50 switches, SS and FF | phases at the rate-mux output at least 458 ps, resume within 64 cycles | 458.09 ps and 458.22 ps, 26.0 and 25.0 cycles (partition r19 in u_ch0, top r23; r20 the same; 456.62 and 456.34 ps behind the test mux, not judged) | `scripts/rate_switch_sim.sh`, `runs/r23_results.rst` |
-| Idle cell power against full load, TT | at most 15% | 9.67% (top r23, partition r19; r20 the same; r11 with r14: 9.06%); clock trees, ICGs and muxes 6.35% against their 5% | `scripts/idle_power.sh`, `runs/r23_results.rst` |
-| Top utilization | at most 52% | 51.22% (r23; r18: 53.42%) | `scripts/layout_metrics.tcl` |
+| Idle cell power against full load, TT | at most 15% | 10.21% (top r27, partition r25; r23 with r19: 9.67%); clock trees, ICGs and muxes 6.91% against their 5% | `scripts/idle_power.sh`, `runs/r27_top_tree.rst` |
+| Top utilization | at most 52% | 51.30% (r27; r23: 51.22%) | `scripts/layout_metrics.tcl` |
 | Top routing channels | under 12 um | 10.80 um between partitions, 10.22 um between the partitions and the banks (r26; r15 to r24: 20 um to the banks) | `flow/top/floorplan.tcl` |
 | Top die area | at most 171,500 um2 | 166,887 um2 (r23) | sign-off `goals` |
-| Top setup WNS, SS, functional modes | at least 0 | +0.3 ps (r23; r20: -11.1 ps on 2 endpoints), TT and FF pass; r24: +3.3 ps | sign-off `slack` |
-| Top hold WNS, functional modes | at least 0 | passes at every corner, +5.0 ps at FF (r23; r16: -9.0 ps); r24: -2.6 ps at FF on 3 endpoints, `u_regs.wdata_q` | sign-off `slack` |
-| Top scan_shift | at least 0 | setup passes; hold -110.8 ps at SS_shift (3,359 endpoints), -82.9 ps at TT_shift, -69.5 ps at FF_shift (r23, before the constraints of this tree; r20: -114.3 ps at SS_shift); r24, with them: hold passes at SS_shift and TT_shift, -7.6 ps at FF_shift on 51 PHY inputs of u_ch0, whose budget sign-off counts from the top's registers | sign-off `slack`, `runs/r24_top_shift.rst` |
-| Top hold buffers | about 2,000 | 7,590 with the ECO's delay cells (r23, as r20; r18: 5,876); r24: 7,499 | `scripts/hold_buffer_table.tcl` |
-| Top signal slew | at most 320 ps | passes in every mode and corner (r23; r20: 382.7 ps on 5 pins) | sign-off `electrical` |
+| Top setup WNS, SS, functional modes | at least 0 | -28.7 ps on 177 endpoints, `rr_ready0` into `u_rr0.rr_data` (r27), TT and FF pass; r24: +3.3 ps; r23: +0.3 ps | sign-off `slack` |
+| Top hold WNS, functional modes | at least 0 | -0.9 ps at FF on 1 endpoint, `u_rr3.g_bank[0].data[239]` (r27), SS and TT pass; r24: -2.6 ps at FF on 3 endpoints; r23: +5.0 ps | sign-off `slack` |
+| Top scan_shift | at least 0 | setup passes; hold passes at SS_shift (+9.2 ps), -7.3 ps at TT_shift (74 endpoints) and -16.2 ps at FF_shift (1,020), the partitions' PHY inputs, whose budget sign-off counts from the top's registers, and one `scan_in` port (r27); r24: -7.6 ps at FF_shift on 51 | sign-off `slack`, `runs/r27_top_tree.rst` |
+| Top hold buffers | about 2,000 | 9,114 with the ECO's delay cells (r27; r24: 7,499; r23: 7,590) | `scripts/hold_buffer_table.tcl` |
+| Top signal slew | at most 320 ps | 904.5 ps at SS on 6 pins, the loads of one net of the ECO's slew repair (r27); r24 and r23 pass | sign-off `electrical` |
 | Top CORE_CLK port-register skew | at most 41.7 ps | 46.8 ps at FF (17 of 1,149), SS passes (r23; r20: 47.2 ps; r16: 50.2 ps at SS, 69.6 ps at FF); r24: 69.0 ps at FF, 41.8 ps at SS | sign-off `clocks` |
 | Top IR drop | at most 2% | 1.09% (VDD), 1.06% (VSS) (r23) | sign-off `ir` |
 | Top DRC and LVS | no violation | pass (r23) | sign-off `drc`, `lvs` |
-| Word-clock insertion and skew through the hierarchy, SS | under 420 ps and 80 ps | 401.4 ps and 47.9 ps (r23 with r19) | `scripts/flat_timing.sh` |
-| Core-clock insertion and skew through the hierarchy, SS | under 600 ps and 100 ps | 645.6 ps and 153.1 ps (r23 with r19, as r20; r16: 697.3 and 189.0 ps); 420.3 ps and 87.7 ps at FF; r24: 648.0 ps and 151.1 ps (FF: 441.4 ps and 105.0 ps) | `scripts/flat_timing.sh` |
-| Flat setup and hold, functional modes | at least 0 | setup +0.2 ps at SS, hold +6.1 ps at FF (r23 with r19; r20: -26.5 ps and +6.1 ps); r24: setup -4.0 ps at SS on 7 port paths, hold +2.5 ps | `scripts/flat_timing.sh` |
-| SLVT share | at most 25% | 0.30% (partition, r25), 9.56% (top, r23; r24: 9.61%) | `scripts/layout_metrics.tcl` |
-| Scan chains shifted on the final netlists | every chain | 8 of 8 (partition, r25), 36 of 36 (top, r23) | `scripts/scan_shift_sim.sh` |
-| SRAM clock pins behind a clock gate | all 10 | 10 (r23) | `scripts/sram_clock_gates.tcl` |
+| Word-clock insertion and skew through the hierarchy, SS | under 420 ps and 80 ps | 403.3 ps and 35.4 ps (r27 with r25; r23 with r19: 401.4 ps and 47.9 ps) | `scripts/flat_timing.sh` |
+| Core-clock insertion and skew through the hierarchy, SS | under 600 ps and 100 ps | 715.4 ps and 159.4 ps, FF 476.5 ps and 98.9 ps (r27 with r25); r24: 648.0 ps and 151.1 ps; r23: 645.6 ps and 153.1 ps | `scripts/flat_timing.sh` |
+| Flat setup and hold, functional modes | at least 0 | setup -33.2 ps at SS on 234 endpoints, hold -21.3 ps at FF on 340 atom paths into the banks (r27 with r25); r24: -4.0 ps and +2.5 ps; r23: +0.2 ps and +6.1 ps | `scripts/flat_timing.sh` |
+| SLVT share | at most 25% | 0.30% (partition, r25), 10.08% (top, r27; r24: 9.61%) | `scripts/layout_metrics.tcl` |
+| Scan chains shifted on the final netlists | every chain | 8 of 8 (partition, r25), 36 of 36 (top, r27) | `scripts/scan_shift_sim.sh` |
+| SRAM clock pins behind a clock gate | all 10 | 10 (r27) | `scripts/sram_clock_gates.tcl` |
 
 Build r19 is the partition flow of commit 3e24296 on the RTL of commit
 924a25b, unchanged since, rebuilt at the commit that records it. Build r23
@@ -142,10 +134,11 @@ levels (`make reset-reach`, in CI), routing and GDS at both levels with no
 violation left by the router, the scan shift simulation of every chain at
 both levels, ECO stages at both levels; the partition's whole sign-off
 (r25, SIGNOFF PASS) with its word-clock insertion and skew, utilization and
-hold-buffer budget; at the top (r23) setup and hold in the functional modes
-at every corner, signal slew, utilization, DRC, LVS, the word clocks through
-the hierarchy, flat setup and hold, and the checks that its sign-off run
-passed; the 50-switch rate-switch simulation of the final netlists with SDF
+hold-buffer budget; at the top, on the release's RTL (r23), setup and hold
+in the functional modes at every corner, signal slew and flat setup and
+hold, and on the head RTL (r27) utilization, DRC, LVS, IR, the word clocks
+through the hierarchy and the checks that its
+sign-off runs passed; the 50-switch rate-switch simulation of the final netlists with SDF
 delays (`make rate-switch-sim`, on r19 with r23), the whole idle-power ratio (`make idle-power`, which fails on the clock group below), the hand-off
 views of both levels (`make views`), the PHY view with its timing check
 (`phy/`, `make phy-timing`), the integration guide (`doc/integration.rst`)
@@ -159,50 +152,38 @@ Open:
   (`runs/r14_pulse_trim_trial.rst`), limited by the test-mux NAND taking
   the clock on its B pin. The 50-switch netlist simulation on r19 with r23
   passes at the rate-mux output.
-- Top r23: scan_shift hold (above), the CORE_CLK port-register skew at FF
-  (`clocks`) and 7,590 hold buffers against about 2,000. The late port
-  registers sit on a leaf of the west column at the end of a wire-heavy
-  branch, so they are late at FF and not at SS. A trial with SLVT twins on
-  that branch's last two buffers took them from +47.2 to +42.1 ps at FF
-  while costing 13.6 ps of the register port's 20 ps setup at SS, so it was
-  not adopted. Two more trials on r23 (`runs/r24_top_shift.rst`): moving
-  single registers off the leaf fails on the leaf's own scan hops, and
-  moving the whole leaf onto a balancing-chain tap was predicted at
-  +25.1 ps at SS and +22.6 ps at FF, but is not in the flow.
-- Top r24 (`runs/r24_top_shift.rst`): scan_shift hold -7.6 ps at FF_shift
-  on u_ch0's PHY inputs, whose budget sign-off counts from the top's own
-  registers and the specification from the partition's; the functional
-  hold -2.6 ps at FF on `u_regs.wdata_q` and the CORE_CLK port registers
-  at 69.0 ps from their mean at FF, both from the late west-column leaf,
-  which r24's routing made later than r23's. Moving that whole leaf was
-  weighed again on r24 and no candidate fits: every move that brings it
-  within 30 ps takes more setup at SS than its input paths hold, because
-  those paths carry the hold buffers placed for the late leaf. The cause,
-  read on r26, is that the tree builder hangs such a leaf on a branch end
-  hundreds of um away, a branch of wire that the balancing stage levels at
-  SS only. The tree stage moves those leaves from r27 on
-  (`runs/r27_top_tree.rst`); no sign-off has read that tree yet.
-  `constrained` fails on 54 register-port inputs, whose only loads in
-  shift are the D pins that the shift exception covers (a `tool:` row,
-  with `scripts/scan_enable_check.py` standing in). Flat timing reads
-  setup -4.0 ps at SS on 7 port paths and, in shift, -57.3 ps at SS on
-  three `scan_in` ports into top chains, which sign-off passes.
-- Core-clock insertion and skew through the hierarchy (r23: 645.6 ps and
-  153.1 ps at SS against 600 ps and 100 ps; r24: 648.0 ps and 151.1 ps,
-  and 105.0 ps of skew at FF). The partition's share meets
-  its budget (295.2 ps from its pin on r19). The top's balancing stage
-  raises every leaf to the latest with chains of buffers below the common
-  part of the tree, and those chains are not common to launch and capture.
+- Top r27 (`runs/r27_top_tree.rst`): setup -28.7 ps at SS on the
+  `rr_data` registers of u_rr0. Their clock gate's leaves arrive at
+  520.3 ps at SS, while the balancing stage had levelled every top
+  register between 582.7 and 608.9 ps on its estimate and the `rr_ready0`
+  budget counts from a reference register at 650.6 ps; the ready's fanout
+  to 256 registers takes about 240 ps. Repair by repair_timing on the
+  routed database made the estimate worse on trial, since each net that it
+  touches is estimated on M2. Hold misses by 0.9 ps at FF on one atom path
+  into u_rr3, where the ECO held its delay cells back for setup. The
+  ECO's scan-clock moves, which mended the PHY code outputs in shift, left
+  the PHY inputs of all four partitions missing hold at TT_shift and
+  FF_shift (-16.2 ps). One net of the ECO's slew repair drives five loads
+  at 904.5 ps. `constrained` fails on 54 register-port inputs, whose only
+  loads in shift are the D pins that the shift exception covers (a `tool:`
+  row, with `scripts/scan_enable_check.py` standing in). Flat timing reads
+  setup -33.2 ps at SS and hold -21.3 ps at FF on 340 atom paths into the
+  banks, and -16.5 ps and -30.9 ps in shift.
+- Core-clock insertion and skew through the hierarchy (r27 with r25:
+  715.4 ps and 159.4 ps at SS against 600 ps and 100 ps; r24: 648.0 ps
+  and 151.1 ps). The partition's share meets its budget (303.8 ps from its
+  pin on r25). The top's balancing stage raises every leaf to the latest
+  with chains of buffers below the common part of the tree, and those
+  chains are not common to launch and capture.
 - Sign-off cannot judge the PHY and partition scan budgets at the top, which
   count from registers inside the partitions (a `tool:` row in
-  `signoff/pending`); flat timing stands in. Flat setup and hold pass on r23
-  (+0.2 ps at SS, +6.1 ps at FF), flat scan_shift hold is -233.9 ps at SS
-  there; on r24 they read as in the item above.
+  `signoff/pending`); flat timing stands in, and on r27 reads as in the
+  item above.
 - The partition is above its 52,000-cell ceiling (62,898 routed cells on
   r25).
-- Idle power: 9.67% of full load against 15% (top r23 with partition r19,
-  `runs/r23_results.rst`), but the clock trees, ICGs and muxes take
-  6.35% against their budget of 5%. The workload window has no SRAM access.
+- Idle power: 10.21% of full load against 15% (top r27 with partition
+  r25), but the clock trees, ICGs and muxes take 6.91% against their
+  budget of 5%. The workload window has no SRAM access.
 - Six sign-off mutants survive, four in the partition (r25's run) and two
   at the top (the mutant check of CI on commit b43476c); `tb/README` gives
   what was found for each.
