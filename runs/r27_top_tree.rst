@@ -440,8 +440,10 @@ Sign-off
 
 ``signoff run signoff/dqrx_top.toml`` (sign-off 1.6d) read r27's GDS with
 partition r25 in ``--only`` runs that split the checks: the function
-checks, DRC alone (341 of 1,701 windows, the tool's draw), and the rest
-with ``--record``. None of them is a whole run, so none gives a verdict.
+checks, DRC alone (341 of 1,701 windows, the tool's draw), the rest with
+``--record``, and routing, goals and levels again in a short run while the
+third was still timing. None of them is a whole run, so none gives a
+verdict.
 
 .. list-table::
    :header-rows: 1
@@ -468,3 +470,13 @@ with ``--record``. None of them is a whole run, so none gives a verdict.
    * - ``electrical``
      - slew over 320 ps on 6 pins at SS and 5 at TT and FF in every mode,
        the loads of ``net24861`` (``wire11872/A`` 904.5 ps at SS)
+   * - ``clocks``
+     - the CORE_CLK port registers within the 41.7 ps bound at every corner;
+       the run failed only on the pending row of r24's miss, now removed
+   * - ``sdc``, ``constrained``
+     - open on their ``tool:`` rows, the same items as on r24: the PHY and
+       partition scan budgets read as [0.333, 0.683] ns against the mean
+       clock arrival at SS in high_rate, and the 54 register-port inputs
+       whose hold the shift exception cuts
+   * - ``exceptions``, ``routing``, ``levels``
+     - pass (routing and levels in a run of their own)

@@ -62,7 +62,9 @@ whose clock arrives 130 ps before the reference of the `rr_ready0`
 budget; hold -0.9 ps at FF on one atom path into u_rr3; and scan_shift
 hold at TT_shift and FF_shift on the partitions' PHY inputs. It fails on
 `electrical` on six loads of one net that the ECO's slew repair left at
-904.5 ps. CLOCKS_TEXT Every item found failing stands in `signoff/pending`
+904.5 ps. The CORE_CLK port registers now pass `clocks` (r24 missed the
+bound by 27.3 ps at FF), and `sdc` and `constrained` stay open on their
+`tool:` rows. Every item found failing stands in `signoff/pending`
 with its figure.
 
 The top's rows below give r27's figures where r27 has them, and r24's
@@ -93,9 +95,9 @@ The top's rows below give r27's figures where r27 has them, and r24's
 | Top scan_shift | at least 0 | setup passes; hold passes at SS_shift (+9.2 ps), -7.3 ps at TT_shift (74 endpoints) and -16.2 ps at FF_shift (1,020), the partitions' PHY inputs, whose budget sign-off counts from the top's registers, and one `scan_in` port (r27); r24: -7.6 ps at FF_shift on 51 | sign-off `slack`, `runs/r27_top_tree.rst` |
 | Top hold buffers | about 2,000 | 9,114 with the ECO's delay cells (r27; r24: 7,499; r23: 7,590) | `scripts/hold_buffer_table.tcl` |
 | Top signal slew | at most 320 ps | 904.5 ps at SS on 6 pins, the loads of one net of the ECO's slew repair (r27); r24 and r23 pass | sign-off `electrical` |
-| Top CORE_CLK port-register skew | at most 41.7 ps | 46.8 ps at FF (17 of 1,149), SS passes (r23; r20: 47.2 ps; r16: 50.2 ps at SS, 69.6 ps at FF); r24: 69.0 ps at FF, 41.8 ps at SS | sign-off `clocks` |
-| Top IR drop | at most 2% | 1.09% (VDD), 1.06% (VSS) (r23) | sign-off `ir` |
-| Top DRC and LVS | no violation | pass (r23) | sign-off `drc`, `lvs` |
+| Top CORE_CLK port-register skew | at most 41.7 ps | passes at every corner (r27; the ECO read +41.4 ps at SS and +29.0 ps at FF on the flow's extraction); r24: 69.0 ps at FF | sign-off `clocks` |
+| Top IR drop | at most 2% | passes (r27); 1.09% (VDD), 1.06% (VSS) on r23 | sign-off `ir` |
+| Top DRC and LVS | no violation | pass (r27; DRC on the 341 windows that sign-off draws) | sign-off `drc`, `lvs` |
 | Word-clock insertion and skew through the hierarchy, SS | under 420 ps and 80 ps | 403.3 ps and 35.4 ps (r27 with r25; r23 with r19: 401.4 ps and 47.9 ps) | `scripts/flat_timing.sh` |
 | Core-clock insertion and skew through the hierarchy, SS | under 600 ps and 100 ps | 715.4 ps and 159.4 ps, FF 476.5 ps and 98.9 ps (r27 with r25); r24: 648.0 ps and 151.1 ps; r23: 645.6 ps and 153.1 ps | `scripts/flat_timing.sh` |
 | Flat setup and hold, functional modes | at least 0 | setup -33.2 ps at SS on 234 endpoints, hold -21.3 ps at FF on 340 atom paths into the banks (r27 with r25); r24: -4.0 ps and +2.5 ps; r23: +0.2 ps and +6.1 ps | `scripts/flat_timing.sh` |
