@@ -313,7 +313,7 @@ report after global routing.
      - ``r26_top_reset.rst``
    * - r27
      - top
-     - GDS and sign-off in three ``--only`` runs (ECO moves a cell off a grid via stack and routes clean; fix round bypasses a buffer run; FAIL: slack, electrical)
+     - GDS and sign-off in four ``--only`` runs, faults, goals and record not reached (ECO moves a cell off a grid via stack and routes clean; fix round bypasses a buffer run; FAIL: slack, electrical)
      - -28.7 (sign-off, 177 endpoints)
      - -2,086
      - -0.9 (1 endpoint; scan_shift -16.2 at FF_shift)

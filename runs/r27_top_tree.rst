@@ -430,6 +430,9 @@ this:
 
   Word clocks through the hierarchy: 403.3 ps of insertion and 35.4 ps of
   skew at SS, inside 420 ps and 80 ps.
+* ``make rate-switch-sim``: SS passes, 50 switches, 458.07 ps at the
+  rate-mux output (457.15 ps at the word clock), resume in 24.0 cycles; the
+  FF run was stopped after 5 switches and is not judged.
 * ``make idle-power`` (top r27, partition r25): idle cell power 10.21% of
   full load (18.412 of 180.354 mW) against 15%; the clock trees up to the
   ICGs, the ICGs and the muxes take 6.91% against their 5%, so the target
@@ -443,7 +446,9 @@ partition r25 in ``--only`` runs that split the checks: the function
 checks, DRC alone (341 of 1,701 windows, the tool's draw), the rest with
 ``--record``, and routing, goals and levels again in a short run while the
 third was still timing. None of them is a whole run, so none gives a
-verdict.
+verdict. The third run was stopped in its routing check, which the short
+run passed, before it had read ``faults``, ``goals`` and ``record``: those
+three have no r27 result, and ``runs/signoff.csv`` keeps earlier figures.
 
 .. list-table::
    :header-rows: 1

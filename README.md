@@ -54,9 +54,11 @@ reach GDS, moves far clock leaves to their nearest branch end in the tree
 stage. Its ECO moves a cell whose pin sat under the only free M3 track
 between two grid via stacks and routes clean, and its fix round bypasses
 a run of six hold and rebuffer cells after the core reset's synchronizer.
-r27's sign-off ran as three `--only` runs that together cover every
-check: DRC, LVS, IR, routing, equivalence, gate-level simulation and the
-function checks pass. It fails on `slack`: setup -28.7 ps at SS on 177
+r27's sign-off ran as four `--only` runs, which read every check but
+`faults`, `goals` and `record`; the run that held those three was stopped
+before it reached them, so they and the figures of `runs/signoff.csv` are
+not of r27. DRC, LVS, IR, routing, equivalence, gate-level simulation and
+the function checks pass. It fails on `slack`: setup -28.7 ps at SS on 177
 endpoints, the `rr_data` registers of u_rr0 behind their clock gate,
 whose clock arrives 130 ps before the reference of the `rr_ready0`
 budget; hold -0.9 ps at FF on one atom path into u_rr3; and scan_shift
@@ -85,7 +87,7 @@ The top's rows below give r27's figures where r27 has them, and r24's
 | Word-clock insertion and skew in the partition, SS | under 410 ps and 80 ps (its share of 420 ps) | 399.8 ps and 35.4 ps (r25; r19: 397.9 ps and 47.9 ps) | `scripts/clock_tree_report.tcl` |
 | Core-clock insertion and skew in the partition, from its pin, SS | 330 ps and 50 ps (its share) | 303.8 ps and 36.4 ps (r25; r19: 295.2 ps and 30.7 ps) | `scripts/clock_tree_report.tcl` |
 | Rate-mux low phase, SS and FF | at least 458 ps | 456.95 ps and 456.93 ps behind the test mux (r25, STA on extracted parasitics; r19: 456.43 and 456.47 ps; r13: 458.11 and 458.26 ps) | `scripts/rate_mux_pulse.tcl` |
-| Rate-switch netlist simulation, 50 switches, SS and FF | phases at the rate-mux output at least 458 ps, resume within 64 cycles | 458.09 ps and 458.22 ps, 26.0 and 25.0 cycles (partition r19 in u_ch0, top r23; r20 the same; 456.62 and 456.34 ps behind the test mux, not judged) | `scripts/rate_switch_sim.sh`, `runs/r23_results.rst` |
+| Rate-switch netlist simulation, 50 switches, SS and FF | phases at the rate-mux output at least 458 ps, resume within 64 cycles | SS: 458.07 ps, 24.0 cycles (top r27 with partition r25 in u_ch0; FF stopped after 5 switches, not judged); 458.09 ps and 458.22 ps, 26.0 and 25.0 cycles on r23 with r19 | `scripts/rate_switch_sim.sh`, `runs/r27_top_tree.rst` |
 | Idle cell power against full load, TT | at most 15% | 10.21% (top r27, partition r25; r23 with r19: 9.67%); clock trees, ICGs and muxes 6.91% against their 5% | `scripts/idle_power.sh`, `runs/r27_top_tree.rst` |
 | Top utilization | at most 52% | 51.30% (r27; r23: 51.22%) | `scripts/layout_metrics.tcl` |
 | Top routing channels | under 12 um | 10.80 um between partitions, 10.22 um between the partitions and the banks (r26; r15 to r24: 20 um to the banks) | `flow/top/floorplan.tcl` |
