@@ -23,6 +23,11 @@ test-taps5:
 test-violation-report:
 	scripts/test_violation_report.sh
 
+# The own-check runner and the make signoff summary
+.PHONY: test-own-check
+test-own-check:
+	scripts/test_own_check.sh
+
 # Testbench and mutants at each level
 bench-top:
 	signoff run signoff/dqrx_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/top
@@ -80,7 +85,7 @@ reset-reach:
 	scripts/reset_reach_check.py dqrx_top --work $(BUILD)/reset_reach/dqrx_top
 
 # Everything that CI runs
-ci: test-model test-taps5 test-scan-enable test-violation-report reset-reach bench-top bench-checks bench-channel coverage four-state early-channel \
+ci: test-model test-taps5 test-scan-enable test-violation-report test-own-check reset-reach bench-top bench-checks bench-channel coverage four-state early-channel \
   check-floorplan-channel early-top
 
 # Hand-off views of both levels and the PHY, then the check for every required file
@@ -96,18 +101,28 @@ scan-sim-top: final-top final-channel
 
 # Figures that sign-off does not judge: utilization, threshold mix, clock
 # insertion and skew, the rate-mux pulse, the SRAM clock gates, flat timing.
-# Each script exits non-zero on a miss. Every script of a level runs before
-# the target fails, so that one miss hides no other.
+# Each script runs through scripts/own_check.py, which passes a miss only
+# where a row of signoff/pending lists it and prints its figure. Every script
+# of a level runs before the target fails, so that one miss hides no other.
+OWN_RESULTS = $(BUILD)/own/results
+OWN_CHECK = scripts/own_check.py --out $(OWN_RESULTS)
+OWN_CHECKS = channel_layout_metrics channel_clock_tree_SS channel_clock_tree_FF \
+  channel_rate_mux_pulse_SS channel_rate_mux_pulse_FF top_layout_metrics top_sram_clock_gates \
+  top_flat_timing idle_power
+
 own-checks-channel: final-channel
 	@mkdir -p $(BUILD)/own
 	status=0; \
-	METRICS_DB=$(CHANNEL_DIR)/6_final.odb METRICS_LEVEL=channel METRICS_OUT=$(BUILD)/own/channel_metrics.txt \
+	$(OWN_CHECK) channel_layout_metrics -- env METRICS_DB=$(CHANNEL_DIR)/6_final.odb METRICS_LEVEL=channel \
+	  METRICS_OUT=$(BUILD)/own/channel_metrics.txt \
 	  openroad -no_init -no_splash -exit scripts/layout_metrics.tcl || status=1; \
 	for corner in SS FF; do \
-	  CLOCK_DB=$(CHANNEL_DIR)/6_final.odb CLOCK_SPEF=$(CHANNEL_DIR)/6_final.spef CLOCK_CORNER=$$corner \
+	  $(OWN_CHECK) channel_clock_tree_$$corner -- env CLOCK_DB=$(CHANNEL_DIR)/6_final.odb \
+	    CLOCK_SPEF=$(CHANNEL_DIR)/6_final.spef CLOCK_CORNER=$$corner \
 	    CLOCK_OUT=$(BUILD)/own/clock_tree_high_rate_$$corner.txt \
 	    openroad -no_init -no_splash -exit scripts/clock_tree_report.tcl || status=1; \
-	  PULSE_DIR=$(CHANNEL_DIR) PULSE_CORNER=$$corner PULSE_MODE=high_rate \
+	  $(OWN_CHECK) channel_rate_mux_pulse_$$corner --miss '^MISS rate_mux_low_phase =channel_rate_mux_pulse' \
+	    -- env PULSE_DIR=$(CHANNEL_DIR) PULSE_CORNER=$$corner PULSE_MODE=high_rate \
 	    openroad -no_init -no_splash -exit scripts/rate_mux_pulse.tcl || status=1; \
 	done; \
 	exit $$status
@@ -115,19 +130,27 @@ own-checks-channel: final-channel
 own-checks-top: final-top final-channel abstract-channel
 	@mkdir -p $(BUILD)/own
 	status=0; \
-	METRICS_DB=$(TOP_DIR)/6_final.odb METRICS_LEVEL=top METRICS_OUT=$(BUILD)/own/top_metrics.txt \
-	  METRICS_CHANNEL_LEF=$(CHANNEL_DIR)/dqrx_channel.lef \
+	$(OWN_CHECK) top_layout_metrics -- env METRICS_DB=$(TOP_DIR)/6_final.odb METRICS_LEVEL=top \
+	  METRICS_OUT=$(BUILD)/own/top_metrics.txt METRICS_CHANNEL_LEF=$(CHANNEL_DIR)/dqrx_channel.lef \
 	  openroad -no_init -no_splash -exit scripts/layout_metrics.tcl || status=1; \
-	GATES_DB=$(TOP_DIR)/6_final.odb GATES_CHANNEL_LEF=$(CHANNEL_DIR)/dqrx_channel.lef \
+	$(OWN_CHECK) top_sram_clock_gates -- env GATES_DB=$(TOP_DIR)/6_final.odb \
+	  GATES_CHANNEL_LEF=$(CHANNEL_DIR)/dqrx_channel.lef \
 	  openroad -no_init -no_splash -exit scripts/sram_clock_gates.tcl || status=1; \
-	FLAT_ROOT=$(BUILD)/flat_timing FLAT_TOP_DIR=$(TOP_DIR) FLAT_CHANNEL_DIR=$(CHANNEL_DIR) \
+	$(OWN_CHECK) top_flat_timing \
+	  --miss '^ *(high|low)_rate SS: MISS setup_wns =top_flat_setup' \
+	  --miss '^ *(high|low)_rate FF: MISS hold_wns =top_flat_setup' \
+	  --miss '^ *scan_shift (SS|FF): MISS hold_wns =top_flat_scan_shift' \
+	  --miss '_rate SS: MISS core_clock_insertion CORE_CLK =top_core_clock_insertion' \
+	  --miss '_rate SS: MISS core_clock_skew CORE_CLK =top_core_clock_skew' \
+	  -- env FLAT_ROOT=$(BUILD)/flat_timing FLAT_TOP_DIR=$(TOP_DIR) FLAT_CHANNEL_DIR=$(CHANNEL_DIR) \
 	  scripts/flat_timing.sh || status=1; \
 	exit $$status
 
 # Idle cell power against full load, from the bench's windows on the final netlists
 .PHONY: idle-power
 idle-power: final-top final-channel abstract-channel
-	IDLE_POWER_OUT=$(BUILD)/idle_power scripts/idle_power.sh $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef \
+	$(OWN_CHECK) idle_power --miss '^MISS idle_power_group clock =idle_power_clock_group' \
+	  -- env IDLE_POWER_OUT=$(BUILD)/idle_power scripts/idle_power.sh $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef \
 	  $(CHANNEL_DIR)/6_final.v $(CHANNEL_DIR)/6_final.spef
 
 # Rate switches on the final netlists with SDF delays at SS and FF
@@ -149,21 +172,35 @@ phy-timing: final-top abstract-channel
 	    sta -no_init -no_splash -threads 1 -exit scripts/phy_timing.tcl || status=1; done; done; \
 	exit $$status
 
-# Every level from a clean checkout to GDS, then sign-off and the own checks.
-# A miss stops make, so `make -k signoff` runs every check past the first.
-.PHONY: own-checks-channel own-checks-top signoff-channel signoff-top signoff
+# Every level from a clean checkout to GDS, then every own check and the
+# sign-off of both levels. make -k runs each check past a failing one, and
+# the summary fails on a check that could not run, a miss without its row in
+# signoff/pending, a row with no miss under it, or a sign-off that is not
+# PASS or OPEN.
+.PHONY: own-checks-channel own-checks-top signoff-channel signoff-top signoff signoff-checks
+SIGNOFF_CHANNEL = signoff run signoff/dqrx_channel.toml -j $(SIGNOFF_JOBS)
+SIGNOFF_TOP = signoff run signoff/dqrx_top.toml -j $(SIGNOFF_JOBS)
+
 signoff-channel: gds-channel abstract-channel
-	signoff run signoff/dqrx_channel.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_CHANNEL)
 
 signoff-top: gds-top signoff-channel shift-views-channel
-	signoff run signoff/dqrx_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF_TOP)
+
+signoff-checks: four-state scan-sim-channel own-checks-channel check-floorplan-channel scan-sim-top scan-enable-top \
+  own-checks-top check-floorplan-top rate-switch-sim idle-power phy-timing views
 
 # Build the partition's views in a make of their own first, since the top
-# takes the stand-in when no abstract exists as make starts.
+# takes the stand-in when no abstract exists as make starts. The sign-off
+# runs follow in order, because the top's reads the partition's verdict.
 signoff:
+	rm -rf $(OWN_RESULTS) build/signoff/dqrx_channel/report.json build/signoff/dqrx_top/report.json
 	$(MAKE) gds-channel abstract-channel shift-views-channel
-	$(MAKE) signoff-levels
-
-.PHONY: signoff-levels
-signoff-levels: four-state scan-sim-channel own-checks-channel check-floorplan-channel scan-sim-top scan-enable-top \
-  own-checks-top check-floorplan-top rate-switch-sim idle-power phy-timing views signoff-channel signoff-top
+	@mkdir -p $(BUILD)/own
+	{ $(MAKE) -k signoff-checks gds-top; echo $$? > $(BUILD)/own/checks.rc; } 2>&1 | tee $(BUILD)/own/checks.log
+	-$(SIGNOFF_CHANNEL)
+	-$(SIGNOFF_TOP)
+	scripts/own_summary.py --results $(OWN_RESULTS) --expect "$(OWN_CHECKS)" \
+	  --make-log $(BUILD)/own/checks.log --make-exit $(BUILD)/own/checks.rc \
+	  --signoff build/signoff/dqrx_channel/report.json build/signoff/dqrx_top/report.json \
+	  > $(BUILD)/own/summary.txt; status=$$?; cat $(BUILD)/own/summary.txt; exit $$status

@@ -110,8 +110,13 @@ fi
 if [ "$missed" != 0 ]; then
   echo "flat timing: at least one run missed a limit, see the MISS lines above"
 fi
-if [ "$failed" != 0 ] || [ "$missed" != 0 ]; then
+# Exit 2 on misses alone, so that a miss stays apart from a run that could not measure
+if [ "$failed" != 0 ]; then
   echo "FLAT TIMING FAIL"
   exit 1
+fi
+if [ "$missed" != 0 ]; then
+  echo "FLAT TIMING FAIL"
+  exit 2
 fi
 echo "FLAT TIMING PASS"

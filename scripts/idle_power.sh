@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 usage() {
   echo "usage: scripts/idle_power.sh [TOP_NETLIST TOP_SPEF CHANNEL_NETLIST CHANNEL_SPEF]"
-  exit 2
+  exit 1
 }
 [ $# -eq 0 ] || [ $# -eq 4 ] || usage
 
@@ -218,7 +218,7 @@ IDLE_POWER_TOP_NETLIST=$out/top.v IDLE_POWER_TOP_SPEF=$top_spef \
   timeout "$time_limit" sta -no_init -no_splash -threads "$threads" -exit scripts/idle_power.tcl \
   > "$out/power.log" 2>&1
 status=$?
-grep -E "^(idle_power|FIGURE|  )" "$out/power.log"
+grep -E "^(idle_power|FIGURE|MISS|  )" "$out/power.log"
 [ $status -eq 124 ] && fail "the power run passed $time_limit s"
 [ $status -eq 0 ] || fail "the power run exited with $status, see $out/power.log"
 ratio=$(awk '$1 == "FIGURE" && $2 == "idle_power_pct" { print $3 }' "$out/power.log")
@@ -228,10 +228,13 @@ over=$(sed -n 's/^idle_power: groups over their budget: //p' "$out/power.log")
 
 # Judge the whole ratio and every group's share of the budget
 miss=""
-awk -v r="$ratio" -v l=$limit_pct 'BEGIN { exit !(r > l) }' && miss="$ratio% of full load, limit $limit_pct%"
+if awk -v r="$ratio" -v l=$limit_pct 'BEGIN { exit !(r > l) }'; then
+  miss="$ratio% of full load, limit $limit_pct%"
+  echo "MISS idle_power_pct $ratio%, limit at most $limit_pct%"
+fi
 [ "$over" = none ] || miss="${miss:+$miss, }groups over their budget: $over"
 if [ -n "$miss" ]; then
   echo "IDLE POWER FAIL ($miss, $(( $(date +%s) - started )) s)"
-  exit 1
+  exit 2
 fi
 echo "IDLE POWER PASS ($ratio% of full load, limit $limit_pct%, every group within its budget, $(( $(date +%s) - started )) s)"

@@ -522,6 +522,7 @@ foreach name {sample ungated clock gated leakage constant} {
   if {$pct > $budget($name)} {
     set mark over
     lappend over $name
+    puts [format "MISS idle_power_group %s %.2f%%, budget %d%%" $name $pct $budget($name)]
   }
   line [format "  %-40s %7d %7s %10.3f %10.3f %8.2f %6d%% %s" $label($name) $cell_count($name) \
     [expr {$name eq "leakage" ? "-" : $flop_count($name)}] [expr {1e3 * $power(workload,$name)}] \

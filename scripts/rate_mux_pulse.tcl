@@ -89,6 +89,7 @@ puts [format "FIGURE rate_mux_low_phase_%s_%s_ps %.2f" $mode $corner $low_phase]
 puts [format "rate mux pulse: low phase %.2f ps against %.1f ps, %s" $low_phase $pulse_bound \
   [expr {$low_phase >= $pulse_bound ? "met" : "MISSED"}]]
 if {$low_phase < $pulse_bound} {
+  puts [format "MISS rate_mux_low_phase %s %s %.2f ps, limit at least %.1f ps" $mode $corner $low_phase $pulse_bound]
   exit 2
 }
 exit 0

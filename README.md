@@ -225,10 +225,23 @@ SDF delays), `scripts/idle_power.sh` (idle against full-load cell power, in
 total and by group)
 and `scripts/check_views.sh` (every hand-off view present).
 Each of them but the hold-buffer table, which only tabulates, exits
-non-zero on a miss and runs in `make signoff`. Make stops at the first
-miss, so `make -k signoff` shows every miss of a run.
-A miss of one of them stands in `signoff/pending` under a key without a
-colon.
+non-zero on a miss and runs in `make signoff`. A miss that cannot be met
+stands in `signoff/pending` under a key without a colon, with its figure.
+The scripts that measure figures (layout metrics, clock tree, rate-mux
+pulse, SRAM clock gates, flat timing and idle power) run through
+`scripts/own_check.py`. It passes a miss only where a pattern of the
+Makefile maps the script's `MISS` line to such a row, and it fails a miss
+without a row, a script that could not measure and a `MISS` line on a
+passing exit.
+
+`make signoff` builds both levels, runs every own check under `make -k`
+and then `signoff run` on the partition and on the top, in that order.
+Its last step (`scripts/own_summary.py`) prints every own check with its
+listed misses and figures, the sign-off verdicts and the targets that
+failed, and writes them to `build/own/summary.txt`. It exits non-zero
+on a failed target, an own check that did not run or missed without its
+row, a row of its checks with no miss under it, and a sign-off verdict
+other than PASS or OPEN.
 
 ## Test command
 
@@ -240,7 +253,9 @@ This runs the model's self-checks, the five-tap model comparison
 (`scripts/run_taps5.sh`), the scan-enable check on a good and an inverted
 case (`make test-scan-enable`), the ECO stage's reader of the router's
 violation report on a good and three broken cases
-(`make test-violation-report`), the reset reach check on the RTL of both
+(`make test-violation-report`), the own-check runner and the summary of
+`make signoff` on passing, listed and failing cases (`make test-own-check`),
+the reset reach check on the RTL of both
 levels and on a good and a bad case (`make reset-reach`), `signoff run --only lock,design,bench,mutants` at
 both levels, the testbench with the handshake checks bound into the
 register port (`make bench-checks`), sign-off's coverage check on the
@@ -259,7 +274,7 @@ placed partition and on the synthesized top.
 | `make shift-views-channel` | the partition's Liberty in scan_shift at SS, TT and FF, which the top's sign-off reads on its scan_shift corners |
 | `make synth-top` to `make final-top`, `make gds-top` | the same stages for the top in `build/dqrx_top/` |
 | `make views` | the hand-off views of both levels in `build/views/` |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, and the own scripts |
+| `make signoff` | every level from a clean checkout to GDS, the own scripts, `signoff run` at both levels, and the summary in `build/own/summary.txt` |
 | `make check-floorplan-channel`, `make check-floorplan-top` | floorplan and scan targets on the placed design |
 | `make phy-views`, `make phy-timing` | the PHY views from the final layouts, and the top timed with them at SS and FF in both rates |
 
