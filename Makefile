@@ -26,7 +26,7 @@ test-violation-report:
 # The own-check runner and the make signoff summary
 .PHONY: test-own-check
 test-own-check:
-	scripts/test_own_check.sh
+	scripts/test_own_check.sh $(TOP_FLAT_MISSES)
 
 # Testbench and mutants at each level
 bench-top:
@@ -127,6 +127,12 @@ own-checks-channel: final-channel
 	done; \
 	exit $$status
 
+TOP_FLAT_MISSES = --miss '^ *(high|low)_rate SS: MISS setup_wns =top_flat_setup' \
+  --miss '^ *(high|low)_rate FF: MISS hold_wns =top_flat_setup' \
+  --miss '^ *scan_shift (SS|FF): MISS hold_wns =top_flat_scan_shift' \
+  --miss '_rate SS: MISS core_clock_insertion CORE_CLK =top_core_clock_insertion' \
+  --miss '_rate SS: MISS core_clock_skew CORE_CLK =top_core_clock_skew'
+
 own-checks-top: final-top final-channel abstract-channel
 	@mkdir -p $(BUILD)/own
 	status=0; \
@@ -136,13 +142,7 @@ own-checks-top: final-top final-channel abstract-channel
 	$(OWN_CHECK) top_sram_clock_gates -- env GATES_DB=$(TOP_DIR)/6_final.odb \
 	  GATES_CHANNEL_LEF=$(CHANNEL_DIR)/dqrx_channel.lef \
 	  openroad -no_init -no_splash -exit scripts/sram_clock_gates.tcl || status=1; \
-	$(OWN_CHECK) top_flat_timing \
-	  --miss '^ *(high|low)_rate SS: MISS setup_wns =top_flat_setup' \
-	  --miss '^ *(high|low)_rate FF: MISS hold_wns =top_flat_setup' \
-	  --miss '^ *scan_shift (SS|FF): MISS hold_wns =top_flat_scan_shift' \
-	  --miss '_rate SS: MISS core_clock_insertion CORE_CLK =top_core_clock_insertion' \
-	  --miss '_rate SS: MISS core_clock_skew CORE_CLK =top_core_clock_skew' \
-	  -- env FLAT_ROOT=$(BUILD)/flat_timing FLAT_TOP_DIR=$(TOP_DIR) FLAT_CHANNEL_DIR=$(CHANNEL_DIR) \
+	$(OWN_CHECK) top_flat_timing $(TOP_FLAT_MISSES) -- env FLAT_ROOT=$(BUILD)/flat_timing FLAT_TOP_DIR=$(TOP_DIR) FLAT_CHANNEL_DIR=$(CHANNEL_DIR) \
 	  scripts/flat_timing.sh || status=1; \
 	exit $$status
 

@@ -1,4 +1,4 @@
-#!/bin/sh
+#!/usr/bin/env bash
 # Own-check runner and make signoff summary on good and bad cases
 cd "$(dirname "$0")/.."
 cases=tests/cases/own_check
@@ -44,6 +44,30 @@ if grep -q "^result LISTED" $out/runner/listed.result && grep -q "^miss case_pul
   echo "test_own_check: the listed miss is written with its figure"
 else
   echo "test_own_check: FAIL, the listed miss lacks its result lines"
+  status=1
+fi
+
+# The flat-timing patterns that the Makefile passes, on lines in the form
+# that scripts/flat_timing.sh prints
+if [ $# -gt 0 ]; then
+  flat_check() {
+    name=$1
+    shift
+    scripts/own_check.py "$name" --out $out/flat "${flat_patterns[@]}" -- $cases/check.sh 2 \
+      "  high_rate SS: MISS setup_wns CORE_CLK -33.2 ps, limit at least 0 ps" \
+      "  low_rate FF: MISS hold_wns CORE_CLK -21.3 ps, limit at least 0 ps" \
+      "  scan_shift FF: MISS hold_wns CORE_CLK -30.9 ps, limit at least 0 ps" \
+      "  high_rate SS: MISS core_clock_insertion CORE_CLK 715.4 ps, limit under 600 ps" \
+      "  low_rate SS: MISS core_clock_skew CORE_CLK 159.4 ps, limit under 100 ps" "$@"
+  }
+  flat_patterns=("$@")
+  expect 0 "flat timing, the misses that the pending rows list" flat_check flat_listed
+  expect 1 "flat timing, a word-clock skew miss too" flat_check flat_word \
+    "  high_rate SS: MISS word_clock_skew WCLK_F0 84.0 ps, limit under 80 ps"
+  expect 1 "flat timing, a setup miss at FF too" flat_check flat_setup_ff \
+    "  high_rate FF: MISS setup_wns CORE_CLK -1.0 ps, limit at least 0 ps"
+else
+  echo "test_own_check: FAIL, no flat-timing patterns given (make test-own-check passes them)"
   status=1
 fi
 
