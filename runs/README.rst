@@ -321,3 +321,13 @@ report after global routing.
      - 0 (sign-off drc)
      - 5,923 (layout metrics)
      - ``r27_top_tree.rst``
+   * - r25 rebuilt
+     - partition
+     - GDS from an empty build folder, sign-off and own checks under the summary of ``make signoff`` (SIGNOFF PASS, 28 checks; the rate-mux pulse listed)
+     - +30.7 (sign-off)
+     - 0
+     - +6.4
+     - 0
+     - 0 (sign-off drc)
+     - 8,863.2 (sign-off)
+     - ``r25_make_signoff.rst``

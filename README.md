@@ -48,7 +48,12 @@ release's layouts are not of this RTL.
 On this RTL the partition's build r25 (`runs/r25_channel_reset.rst`) gives
 SIGNOFF PASS in a whole `signoff run --record` (27 checks) and meets its
 word-clock, utilization, hold-buffer and timing targets; it misses the
-rate-mux pulse in STA by 1.1 ps. No top layout of this RTL is signed off.
+rate-mux pulse in STA by 1.1 ps. Rebuilt from an empty build folder, it
+gives the same figures, SIGNOFF PASS with 28 checks and the record's 20
+figures, and the partition's part of `make signoff` ends with the pulse
+as its one listed miss (`runs/r25_make_signoff.rst`). No whole
+`make signoff` has run, because the top's rebuild from the same empty
+folder had reached global routing when that record was written. No top layout of this RTL is signed off.
 The top's build r27 (`runs/r27_top_tree.rst`), the first of this RTL to
 reach GDS, moves far clock leaves to their nearest branch end in the tree
 stage. Its ECO moves a cell whose pin sat under the only free M3 track
